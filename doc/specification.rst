@@ -1,0 +1,537 @@
+.. ===========================================================================
+.. specification.rst  Copperhead-CSU block specification
+.. ===========================================================================
+
+==================================
+Copperhead-CSU Block Specification
+==================================
+
+1. Design
+=========
+
+Copperhead-CSU is the cube-map triangle setup unit of a GPU geometry front
+end. It accepts up to one triangle per cycle in cube-centred FP32
+coordinates, finds the cube faces that the triangle reaches, sets the
+triangle up once for each reached face in one of ``NUM_LANES`` setup lanes,
+and stores the 512-bit setup records in per-face plane caches. Closed
+batches of records leave face by face on the record port to the rasterizer.
+One unit sits in each geometry front end, eight to a chip, and draws shadow
+and environment cube maps in one pass.
+
+The block is one flat hard macro in ASAP7. It runs the core clock ``clk`` at
+1.47 GHz (0.680 ns) at the SS corner (0.63 V, 100 C) and the register port on
+its own asynchronous clock ``clk_reg`` at 100 MHz. It holds twelve
+single-port 64x256 SRAMs (the plane caches) and five two-port 64x64 SRAMs
+(the triangle buffer).
+
+The data flow is one pipeline. A triangle enters the triangle buffer, is
+classified against the six faces, waits in the dispatcher's head register
+until every reached face is granted to a lane, and is set up in the lanes.
+Each record is written into its face's plane cache. The emitter reads closed
+batches out to the record port.
+
+1.1 Parameters
+--------------
+
+The block has one parameter.
+
+=============  =======  =======  =================================================
+Parameter      Default  Range    Meaning
+=============  =======  =======  =================================================
+``NUM_LANES``  2        1 to 3   setup lanes, each one face setup a cycle at peak
+=============  =======  =======  =================================================
+
+2. Ports
+========
+
+The port list below is complete. Every port but the two resets is
+synchronous to the clock named in its row.
+
+==============  ===  =====  =========  ==============================================
+Port            Dir  Width  Clock      Function
+==============  ===  =====  =========  ==============================================
+``clk``         in   1                 core clock
+``rst_n``       in   1      async      core reset, active low
+``tri_valid``   in   1      clk        triangle offered
+``tri_ready``   out  1      clk        triangle taken when both are high
+``tri_data``    in   320    clk        triangle, section 2.1
+``rec_valid``   out  1      clk        record offered
+``rec_ready``   in   1      clk        record taken when both are high
+``rec_data``    out  512    clk        record, section 5, registered
+``clk_reg``     in   1                 register clock
+``rst_reg_n``   in   1      async      register-port reset, active low
+``reg_req``     in   1      clk_reg    register request, one cycle
+``reg_write``   in   1      clk_reg    1 write, 0 read
+``reg_addr``    in   8      clk_reg    register address
+``reg_wdata``   in   32     clk_reg    write data
+``reg_ack``     out  1      clk_reg    acknowledge, one cycle
+``reg_rdata``   out  32     clk_reg    read data, valid with ``reg_ack``
+``scan_en``     in   1                 scan shift enable, 0 in functional mode
+``test_mode``   in   1                 1 in scan test, 0 in functional mode
+``scan_in``     in   16                scan chain inputs, one a chain
+``scan_out``    out  16                scan chain outputs, one a chain
+==============  ===  =====  =========  ==============================================
+
+2.1 Triangle word
+-----------------
+
+A triangle is three vertices relative to the cube centre, its primitive ID
+and its cull mode, packed as follows.
+
+=============  ==========================================
+Bits           Field
+=============  ==========================================
+[31:0]         v0.x, FP32
+[63:32]        v0.y
+[95:64]        v0.z
+[127:96]       v1.x
+[159:128]      v1.y
+[191:160]      v1.z
+[223:192]      v2.x
+[255:224]      v2.y
+[287:256]      v2.z
+[317:288]      primitive ID, 30 bits
+[319:318]      cull mode
+=============  ==========================================
+
+The cull mode applies to the triangle's winding as seen on each face.
+
+=====  ====================================================
+Mode   Setups culled
+=====  ====================================================
+0      none but degenerate ones
+1      negative area (clockwise in face pixel coordinates)
+2      positive area
+3      every setup
+=====  ====================================================
+
+A setup whose area is zero is always culled.
+
+2.2 Handshakes
+--------------
+
+Both wide ports are valid/ready ports. A transfer takes place at a rising
+edge of ``clk`` at which valid and ready are both high. ``tri_valid`` must not
+depend on ``tri_ready``, and ``tri_data`` must be held while ``tri_valid`` is
+high and ``tri_ready`` is low. ``rec_valid`` and ``rec_data`` are held by the
+block until the record is taken, and ``rec_valid`` never falls without a
+transfer, except in reset.
+
+The register port is described in section 6.
+
+3. Operation
+============
+
+3.1 Triangle buffer
+-------------------
+
+Triangles are written into a 64-entry buffer held in five two-port 64x64
+SRAMs (320 bits an entry). ``tri_ready`` is high while the buffer has a free
+entry after counting the triangles in flight to it, the block is enabled, and
+no flush or configuration is waiting (section 3.8). The buffer is read in
+order into the operand register, which feeds only the six face classifiers.
+A delay line as deep as the classifiers carries the triangle to the
+dispatcher's head register, where it arrives with its face and clip masks.
+The buffer read, the operand register and the delay line advance together
+whenever the head register is empty or its last remaining face is granted,
+so one triangle can be taken every cycle.
+
+3.2 Face frames
+---------------
+
+Each face has a frame (u, v, d) taken from the vertex (x, y, z) by the
+standard cube-map axis and sign table. Only swizzles and sign changes are
+used, so the frames are exact. Face pixel coordinates are X = u/d * S/2 and
+Y = v/d * S/2 with the origin at the face centre, where S is the face size.
+
+====  ======  ======  ======  ======
+Face  Name    u       v       d
+====  ======  ======  ======  ======
+0     +X      -z      -y      +x
+1     -X      +z      -y      -x
+2     +Y      +x      +z      +y
+3     -Y      +x      -z      -y
+4     +Z      +x      -y      +z
+5     -Z      -x      -y      -z
+====  ======  ======  ======  ======
+
+Before the table is applied, a denormal coordinate is replaced by +0. A
+negation flips the sign bit, so a zero coordinate can become -0.
+
+3.3 Classification
+------------------
+
+Each of the six classifiers decides, for its face, whether the triangle is
+culled, gets a clip record or gets a setup. Comparisons are ordered FP32
+comparisons in which -0 equals +0. Nothing in the classifier rounds.
+
+A triangle with an infinite or NaN coordinate reaches no face. Otherwise the
+face is culled when all three vertices lie strictly outside one of its five
+planes:
+
+* u > d for every vertex, or u < -d for every vertex,
+* v > d for every vertex, or v < -d for every vertex,
+* d < n for every vertex, where n is the programmed near distance.
+
+A face that is not culled gets a clip record when some but not all vertices
+have d < n (the triangle crosses the near plane), or when a vertex lies
+outside the guard band. A vertex with d >= n lies inside the guard band when
+both |u| and |v| are strictly less than d * 2^(15 - F), where F is the
+programmed face size exponent (S = 2^F). The test is exact: it compares the
+magnitude's bit pattern with d's bit pattern plus (15 - F) in the exponent
+field, and a sum that reaches the infinity pattern counts as inside. The
+guard band is therefore +/-16384 pixels from the face centre at every face
+size, and every edge term of section 5 fits in signed 16.8 fixed point.
+
+Every other face gets a setup. A triangle that reaches no face is dropped and
+counted in ``DROP_COUNT``.
+
+3.4 Dispatch and credits
+------------------------
+
+The dispatcher holds one triangle in its head register with its mask of
+remaining faces. Each cycle it grants the lowest-numbered remaining faces
+that hold a credit, up to one a lane, in face order: lane 0 takes the lowest
+granted face, lane 1 the next. A face that has no credit blocks the faces
+after it, so every face receives its records in primitive order. The grant,
+the mask update and the advance use registered inputs only.
+
+Each face keeps a count of reserved cache positions. A grant adds one. A read
+of a record from the cache, and a back-face or degenerate cull of one of the
+face's setups, take one away. When a batch closes short with n records, the
+32 - n positions that it leaves unused are added, and they are taken away
+again when that batch has been read out. A face holds a credit while its
+count is below 64. Records in a lane or in a face's landing register are
+therefore counted until they are read.
+
+3.5 Setup lanes
+---------------
+
+A lane never stalls. It takes the head triangle and the granted face's
+number in the grant cycle and delivers that face's record, clip record or
+cull exactly L = ``CSU_LANE_LATENCY`` cycles later (section 4.5). The records
+of one grant cycle belong to different faces, so no face receives two
+records in a cycle. A lane that is not granted sees no operand change.
+
+3.6 Plane caches
+----------------
+
+Each face has two single-port 64x256 SRAMs. Macro A holds record bits
+[255:0] and macro B bits [511:256]; both are accessed together at one
+address. The 64 positions form a ring of two 32-position batch areas
+(positions 0 to 31 and 32 to 63). A face fills one batch at a time from the
+start of an area. A batch closes when its 32nd record is written, or at a
+flush or idle close if it holds at least one record. The next batch then
+starts at the start of the next area, behind the read pointer, so a batch
+can fill the positions that the batch before it in the same area has
+already given up.
+
+A cache is either read or written in a cycle. Reads take priority. A record
+that arrives while its face is being read waits in the face's landing
+register and is written in the next cycle in which the face is not read. If
+a record arrives while the landing register is full, the read of that cycle
+is not made and the landing register is written, so no record is ever lost.
+
+3.7 Emitter
+-----------
+
+Closed batches leave in the order in which they closed, and the records of a
+batch leave in the order in which they were written, which is primitive
+order. The emitter reads the current batch and, where the next closed batch
+belongs to another face, that batch at the same time, each into a queue of
+its own, so the record port stays busy across batch boundaries and across
+the read cycles that a face gives up to its landing register. ``rec_data``
+comes from a register and is held while ``rec_ready`` is low.
+
+A face that receives a share s of all records, with s above one half, limits
+the record port to 1/(2s) of the cycles in a long run, because a single-port
+cache cannot be filled and read in one cycle. When records are spread evenly
+over the six faces the record port carries a record in at least 95% of
+cycles while triangles are offered faster than the port drains them.
+
+3.8 Flush, idle close and configuration
+---------------------------------------
+
+The pipeline is empty when the triangle buffer, the classifiers, the head
+register, the lanes and all six landing registers hold nothing. A flush, an
+idle close and a new configuration each act behind every triangle accepted
+before them:
+
+* A flush request or a new configuration holds ``tri_ready`` low from the
+  cycle in which it reaches the core until it has been applied.
+* It is applied in the first cycle in which the pipeline is empty. A flush
+  closes every open batch that holds a record. A configuration replaces the
+  core's copy of every field at once.
+* The idle timer counts cycles in which the pipeline is empty and some open
+  batch holds a record. When it reaches ``IDLE_TIME`` every open batch that
+  holds a record closes and the timer restarts. Any accepted triangle clears
+  it. Back-pressure on the record port alone never closes a batch.
+
+Records of triangles accepted before the change always use the configuration
+that was in force when they were accepted.
+
+4. Arithmetic
+=============
+
+4.1 Number format
+-----------------
+
+FP32 is IEEE 754 binary32 with these exceptions, which hold for every
+operation below:
+
+* A denormal operand is taken as zero of its sign.
+* Each result is the exact result rounded to 24 significant bits, to nearest
+  with ties to even, with an unbounded exponent. A rounded magnitude below
+  2^-126 becomes zero with the sign of the exact result; an exact zero sum is
+  +0. A rounded magnitude of 2^128 or more becomes infinity.
+* Infinities follow IEEE 754. Every NaN result is 0x7FC00000.
+
+The operations are ``fmul(a, b)``, ``fsub(a, b)``, ``fadd(a, b)``,
+``itof(k)`` (a signed integer to FP32, rounded as above) and ``recip(a)``.
+Scaling by a power of two, written ``* 2^k``, is exact in every use below.
+
+4.2 Reciprocal
+--------------
+
+``recip`` uses a 256-entry seed table and one Newton step in integer
+arithmetic. For a normal operand a = (-1)^s * M * 2^(e - 23), with M the
+24-bit significand (2^23 <= M < 2^24):
+
+* If M = 2^23 the result is (-1)^s * 2^-e, flushed to zero when below 2^-126.
+* Otherwise i = M[22:15] and the seed is
+  Y0 = floor((2^20 + q) / (2q)) with q = 513 + 2i (a 10-bit value from 512
+  to 1022, standing for Y0 / 2^10).
+* P = M * Y0, E = 2^34 - P, E' = floor(E / 2^10), Y1 = Y0 * E'.
+* The result is (-1)^s * Y1 * 2^(-33 - e), rounded to FP32 as in 4.1.
+
+Zero gives infinity of its sign, infinity gives zero of its sign and NaN
+gives 0x7FC00000. The relative error of ``recip`` is below 2^-16.
+
+4.3 Fixed point
+---------------
+
+Pixel coordinates are signed 16.8 fixed point in 24 bits. ``tofix(x)`` is
+x * 2^(F - 1 + 8) rounded to the nearest integer with ties to even and
+saturated to [-(2^22 - 1), 2^22 - 1]. Infinities saturate and NaN gives 0.
+
+4.4 Setup
+---------
+
+For a face with setup, the lane computes the following, in this order, from
+the face-frame vertices (u_i, v_i, d_i), the programmed near distance n and
+face size exponent F. Integer values are exact.
+
+====  ==================================================================
+Step  Operation
+====  ==================================================================
+1     w_i = recip(d_i) for i = 0, 1, 2
+2     X_i = tofix(fmul(u_i, w_i)), Y_i = tofix(fmul(v_i, w_i))
+3     dX1 = X1 - X0, dY1 = Y1 - Y0, dX2 = X2 - X0, dY2 = Y2 - Y0
+4     area = dX1 * dY2 - dX2 * dY1 (49-bit signed, in 2^-16 pixels squared)
+5     cull by area and cull mode (section 2.1)
+6     edges A_i = Y_{i+1} - Y_{i+2}, B_i = X_{i+2} - X_{i+1}, indices mod 3
+7     bounding box (section 5.3)
+8     r = recip(itof(area) * 2^-16)
+9     g1 = fsub(w1, w0), g2 = fsub(w2, w0)
+10    fx1 = itof(dX1) * 2^-8, and likewise fy1, fx2, fy2
+11    wdx = fmul(fsub(fmul(g1, fy2), fmul(g2, fy1)), r)
+12    wdy = fmul(fsub(fmul(g2, fx1), fmul(g1, fx2)), r)
+13    z0 = fmul(n, w0), zdx = fmul(n, wdx), zdy = fmul(n, wdy)
+====  ==================================================================
+
+The 1/w plane is w(x, y) = w0 + wdx * (x - x0) + wdy * (y - y0) in pixels,
+with (x0, y0) the first vertex, and the depth plane is z = n * w with z0,
+zdx and zdy. The lane thus uses four reciprocals, fifteen multiplies and
+four subtractions in FP32 and two 24x24 signed integer products for the area.
+
+4.5 Lane latency
+----------------
+
+``CSU_LANE_LATENCY`` is L = 0 cycles from the grant to the record's arrival at
+its face. It is a constant of the RTL and does not change with
+``NUM_LANES``.
+
+5. Record format
+================
+
+5.1 Setup record
+----------------
+
+A setup record carries the face pixel coordinates of the first vertex, three
+edges, a bounding box and two planes.
+
+=============  ===================================================
+Bits           Field
+=============  ===================================================
+[23:0]         X0, signed 16.8
+[47:24]        Y0, signed 16.8
+[71:48]        A0, signed 16.8
+[95:72]        B0
+[119:96]       A1
+[143:120]      B1
+[167:144]      A2
+[191:168]      B2
+[207:192]      xmin, signed integer pixels
+[223:208]      xmax
+[239:224]      ymin
+[255:240]      ymax
+[287:256]      w0, FP32
+[319:288]      wdx
+[351:320]      wdy
+[383:352]      z0
+[415:384]      zdx
+[447:416]      zdy
+[477:448]      primitive ID
+[480:478]      face, 0 to 5
+[481]          0, setup record
+[482]          1 when the area is negative
+[511:483]      0
+=============  ===================================================
+
+Edge i runs from vertex i + 1 to vertex i + 2. Its equation is
+E_i(x, y) = A_i * (x - X_{i+1}) + B_i * (y - Y_{i+1}), and the rasterizer
+recovers X1 = X0 + B2, Y1 = Y0 - A2, X2 = X0 - B1 and Y2 = Y0 + A1 from the
+record.
+
+5.2 Clip record
+---------------
+
+A clip record carries the triangle in the face's frame so that a clipper
+can set it up again.
+
+=============  ===================================================
+Bits           Field
+=============  ===================================================
+[31:0]         u0, FP32, from the table of 3.2
+[63:32]        v0
+[95:64]        d0
+[127:96]       u1
+[159:128]      v1
+[191:160]      d1
+[223:192]      u2
+[255:224]      v2
+[287:256]      d2
+[447:288]      0
+[477:448]      primitive ID
+[480:478]      face
+[481]          1, clip record
+[511:482]      0
+=============  ===================================================
+
+5.3 Bounding box
+----------------
+
+The bounding box is in whole pixels and is clamped to the face.
+xmin = clamp(floor(min(X_i) / 256), -S/2, S/2) and
+xmax = clamp(ceil(max(X_i) / 256), -S/2, S/2), and the same for y.
+
+6. Registers
+============
+
+6.1 Register port
+-----------------
+
+A register access is a one-cycle request on ``clk_reg``: ``reg_req`` high with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` valid in that cycle. Two cycles
+later ``reg_ack`` is high for one cycle, with ``reg_rdata`` holding the read
+data (0 for a write). A new request may follow in the cycle after
+``reg_ack``. A request made in the two cycles between a request and its
+acknowledge is ignored and gets no acknowledge. While the register domain is
+in reset, requests are ignored and ``reg_ack`` stays low.
+
+6.2 Register map
+----------------
+
+Addresses are word addresses. Reads of unlisted addresses return 0 and
+writes to them, or to read-only registers, are ignored. Every write to a
+configuration register (0x01 to 0x04) sets ``STATUS.pending``.
+
+=======  ===============  ====  ============  ==============================================
+Address  Name             Type  Reset         Function
+=======  ===============  ====  ============  ==============================================
+0x00     ``ID``           RO    0x43535501    block identity and revision
+0x01     ``CTRL``         RW    0x00000001    bit 0 enable, bit 1 flush
+0x02     ``NEAR``         RW    0x3DCCCCCD    near distance n, FP32 (0.1)
+0x03     ``FACE_SIZE``    RW    0x0000000A    face size exponent F, bits [3:0]
+0x04     ``IDLE_TIME``    RW    0x00000100    idle close time in ``clk`` cycles, bits [15:0]
+0x05     ``STATUS``       RO    0x00000000    bit 0 pending
+0x08     ``TRI_COUNT``    RO    0             triangles accepted
+0x09     ``REC_COUNT``    RO    0             records sent
+0x0A     ``DROP_COUNT``   RO    0             triangles that reached no face
+0x0B     ``CLIP_COUNT``   RO    0             clip records made
+0x0C     ``CULL_COUNT``   RO    0             setups culled by area
+=======  ===============  ====  ============  ==============================================
+
+``CTRL.enable`` at 0 holds ``tri_ready`` low once applied. Writing 1 to
+``CTRL.flush`` requests a flush; the bit reads 1 until the core has applied
+that flush, and writing 0 has no effect on a pending flush. ``NEAR`` stores
+bits [30:0] of the written value with the sign bit cleared, and a written
+exponent of 0 is stored as 0x00800000, so n is always a positive normal
+number. ``FACE_SIZE`` clamps a written value to the range 4 to 12 (S = 16 to
+4096). ``IDLE_TIME`` of 0 disables the idle close.
+
+``STATUS.pending`` is set by every configuration write and cleared when the
+core has applied a snapshot taken after the last write. Software that needs
+a new configuration to apply to the next triangle waits for ``pending`` to
+read 0 before it offers that triangle.
+
+The counters are 32 bits and wrap. They count in the core and are copied to
+the register domain by a handshake that repeats every few ``clk_reg``
+cycles. A read returns the latest copy, which is at most 2 us old, never
+decreases between resets of either domain, and equals the core's count once
+the core has been idle for 1 us.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous.
+
+===========  =========  =====================================================
+Clock        Period     Domain
+===========  =========  =====================================================
+``clk``      0.680 ns   core, SRAMs, both wide ports
+``clk_reg``  10 ns      register file, register port
+===========  =========  =====================================================
+
+In scan shift every clock runs at 10 ns.
+
+7.2 Crossings
+-------------
+
+Configuration crosses from the register domain to the core by a four-phase
+request/acknowledge handshake. The register domain takes a snapshot of every
+configuration field and the flush request into a held register and raises
+its request. The core synchronises the request, copies the snapshot into its
+holding register, applies it as in 3.8 and then raises its acknowledge. The
+register domain sends a new snapshot when a write has been made since the
+last one was taken. Counters cross back to the register domain by a second
+handshake of the same kind. Every synchroniser has two stages.
+
+7.3 Resets
+----------
+
+Each reset is synchronised in its own domain by a two-stage synchroniser,
+for assertion and release alike, and drives synchronous resets of control registers only. A domain
+is in reset from the clock edge at which its synchronised reset is asserted
+until the edge at which it is released. ``tri_ready`` and ``rec_valid`` are
+low while the core is in reset, and ``reg_ack`` is low while the register
+domain is in reset, so no port completes a transfer on that side.
+
+A reset of the core alone empties the triangle buffer, the pipeline and the
+caches, and clears the core counters. Records not yet sent are lost. When it
+ends, the core asks the register domain for the configuration and keeps
+``tri_ready`` low until a snapshot has arrived and been applied.
+
+A reset of the register domain alone restores the register defaults and
+clears the counter copies. When it ends, the register domain sends its
+defaults to the core as a new configuration, which the core applies behind
+the triangles already accepted. A snapshot that the core has already copied
+is still applied first.
+
+A handshake in flight when either reset arrives returns to idle on both
+sides. Each reset must be held low for at least 30 ns (three ``clk_reg``
+periods) and may be applied alone or together with the other, at any time.
+In scan test (``test_mode`` high) both synchronised resets are held released.
