@@ -1,0 +1,180 @@
+.. ===========================================================================
+.. design_review.rst  Review findings and their coverage
+.. ===========================================================================
+
+==================
+Design Review Table
+==================
+
+1. Findings of the plan review
+==============================
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a failing case, and the plan was changed
+where a fix is listed. The last column names the test or run that covers the
+finding. Bench runs are named by their plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - One operand register feeding both the classifiers and the lanes lets
+       single-face triangles in only every second or third cycle.
+     - Serious
+     - The operand register feeds only the classifiers. A delay line as deep
+       as the classifiers carries the triangle to the head register, and the
+       buffer read, operand register and delay line advance together.
+     - Bench run ``single``: asserts one triangle accepted a cycle over a
+       window of at least 150 cycles.
+   * - R2
+     - A lane budget of 28,000 cells cannot hold the lane's arithmetic.
+     - Serious
+     - Cheap arithmetic chosen in the model (section 4 of the
+       specification), the lane synthesised first, ``NUM_LANES`` set from
+       the measured count.
+     - runs/lane_synthesis.rst and the first full synthesis record.
+   * - R3
+     - The stage budget assumed an SLVT flop, and the FP add does not fit two
+       stages.
+     - Serious
+     - Budgets from RVT and LVT scan flops, multiply in four stages, add in
+       three, SLVT only on named paths.
+     - Placed timing at SS with scan flops and clock gates; the Vt mix
+       script.
+   * - R4
+     - The emitter's read-ahead does not reach 95% of cycles, and a
+       dominant face caps the port.
+     - Serious
+     - Two read queues, the 1/(2s) bound stated in section 3.7 of the
+       specification, and an even sustained workload.
+     - Bench runs ``workload`` (``FIGURE record_rate_pct``, goal at least
+       95) and ``oneface`` (asserts at most 51%).
+   * - R5
+     - Per-record credits lose records after a batch closes short.
+     - Serious
+     - Reserved positions per face, with the unused positions of a short
+       batch held until that batch has been read (section 3.4).
+     - Bench run ``flush_idle``: long ``rec_ready`` back-pressure with
+       flushes and idle closes, every record checked.
+   * - R6
+     - A flush, idle close or configuration acts before triangles still in
+       flight.
+     - Serious
+     - Each waits for the empty pipeline and holds ``tri_ready`` low
+       meanwhile; the idle timer counts only while the pipeline is empty.
+     - Bench runs ``flush_idle`` and ``reconfig``.
+   * - R7
+     - The two copies of the configuration disagree after either reset
+       alone.
+     - Serious
+     - The core asks for the configuration after its reset, the register
+       domain sends its defaults after its reset, and a handshake in flight
+       returns to idle on both sides. The minimum reset length is 30 ns.
+     - Bench run ``resets``.
+   * - R8
+     - A projected vertex overflows signed 16.8 without a clip flag.
+     - Serious
+     - An exact guard-band test in the classifier gives a clip record
+       (section 3.3).
+     - Bench run ``mixed_guard`` (cases ``guard_small`` and
+       ``guard_large``).
+   * - R9
+     - Macro clocks on the ungated tree break the half-rate power ratio.
+     - Serious
+     - Every macro clock is gated by its access in the macro wrappers.
+     - Power script at the three loads on the routed design.
+   * - R10
+     - The cache block does not fit where the first floorplan put it.
+     - Serious
+     - Two arrangements with real dimensions, chosen from the measured unit
+       areas.
+     - The first placement run with its congestion map and picture.
+   * - R11
+     - One shared reciprocal table cannot serve a lane that starts a face
+       every cycle.
+     - Serious
+     - Four reciprocal units a lane, each with its own copy of the table.
+     - Bench run ``single`` and the lane synthesis record.
+   * - R12
+     - The locked cell ceiling allows 255,000 synthesised cells.
+     - Serious
+     - None. The value is a ceiling at twice the planned size, and the
+       sizing rule is held by the synthesis report.
+     - Cell count by unit in runs/ at every synthesis.
+   * - R13
+     - A registered ready can accept a transfer on the reset edge.
+     - Minor
+     - ``tri_ready``, ``rec_valid`` and ``reg_ack`` are forced low by the
+       synchronised reset.
+     - Bench run ``resets`` (no transfer completes in reset).
+   * - R14
+     - Clock gates on port paths can fall outside the port-register skew
+       window.
+     - Minor
+     - Port signals go into flop data inputs, never clock-gate enables.
+     - ``signoff run --early`` and the clocks check of the whole run.
+   * - R15
+     - Hold buffers at the macro inputs were not budgeted.
+     - Minor
+     - Counted in the as-placed estimate.
+     - Post-route cell count.
+   * - R16
+     - The cell-area estimate was low.
+     - Minor
+     - About 15,000 um2 at synthesis, outline fixed at RTL freeze.
+     - Synthesis area and the utilisation script.
+
+2. Findings of the second review
+================================
+
+A second reading of the plan gave four more cases. Each holds for the plan
+as first written, and each was fixed in the specification before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A record waiting in a landing register when a flush or idle close
+       finds the rest of the pipeline empty is written behind the closed
+       batch and never leaves, and the credit count misses it.
+     - Serious
+     - The landing registers are part of the empty pipeline, and a
+       reserved position is only returned when its record is read
+       (sections 3.4 and 3.8).
+     - Bench runs ``flush_idle`` and ``stalls`` (every record checked
+       per face after flushes under back-pressure).
+   * - S2
+     - Software cannot tell when a configuration write is in force, so
+       triangles sent after the acknowledge use the old value.
+     - Serious
+     - ``STATUS.pending`` is set by every configuration write and cleared
+       when a later snapshot has been applied.
+     - Bench runs ``regs`` and ``reconfig``.
+   * - S3
+     - Returning credits a whole batch at a time stalls the head triangle
+       once per 384 records in the even workload and keeps the record port
+       near 93%.
+     - Serious
+     - A position returns as each record is read, and the next batch fills
+       behind the drain (section 3.4).
+     - Bench run ``workload`` (``FIGURE record_rate_pct``).
+   * - S4
+     - A second register write replaces a flush that is still waiting in the
+       core, so the batches are never closed.
+     - Serious
+     - A snapshot is acknowledged only after the core has applied it, and
+       ``CTRL.flush`` stays set until a snapshot carrying it is applied.
+     - Bench run ``flush_idle`` (a write of ``IDLE_TIME`` right after a
+       flush under back-pressure).
