@@ -535,3 +535,68 @@ A handshake in flight when either reset arrives returns to idle on both
 sides. Each reset must be held low for at least 30 ns (three ``clk_reg``
 periods) and may be applied alone or together with the other, at any time.
 In scan test (``test_mode`` high) both synchronised resets are held released.
+
+8. Timing budgets
+=================
+
+8.1 Core stage
+--------------
+
+The setup budget of one ``clk`` stage at SS is derived below from the
+period. Scan flops are RVT or LVT; SLVT cells are kept for named paths.
+
+=========================================  ========
+Item                                       ps
+=========================================  ========
+Period                                     680
+Setup uncertainty                          -20
+Clock skew between launch and capture      -20
+Clock-to-output and setup of a scan flop   -100 to -140
+Derate of 5% on the data path              -25
+Logic and wire                             about 480
+=========================================  ========
+
+A clock gate is clocked about 100 ps before the registers behind it and its
+enable has 55 to 62 ps of setup, so an enable path has about 360 ps. An FP32
+multiply takes four stages, an add three and a 24-bit integer product two to
+three.
+
+8.2 Ports
+---------
+
+The port budgets are the specification's external delays, counted from the
+mean clock arrival at the block's registers.
+
+==================  ==========  ==========  =======================================
+Ports               Input       Output      Inside the block
+==================  ==========  ==========  =======================================
+``tri_*``           270 ps      270 ps      about 330 ps from pin to flop data input
+``rec_*``           300 ps      300 ps      about 240 ps from register to pin
+``reg_*``           5 ns        5 ns        register file at 10 ns
+every port, shift   5 ns        5 ns        scan shift at 10 ns
+==================  ==========  ==========  =======================================
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The
+resets are asynchronous and have no budget. Registers on port paths are
+clocked within 30 ps of the mean clock arrival, so the port registers of
+``tri_valid``, ``tri_data``, ``rec_ready`` and ``rec_data`` take their clock
+from the register tree and never from a clock gate.
+
+8.3 Paths fixed by the architecture
+-----------------------------------
+
+These paths set the clock and are built into the RTL.
+
+=============================================  ===========================================================
+Path                                           Structure
+=============================================  ===========================================================
+Grant, mask update and advance                 registered inputs only, one cycle
+Operand register to the six classifiers         no logic before each classifier's first register
+Head register to the lanes' first stages       no logic before the first register
+``tri_valid`` into the input register          flop data inputs, not clock-gate enables
+``rec_ready`` into the output stage            flop data inputs through one mux level
+Macro read to the emitter queues               registered at the face, then a two-stage 6:1 selection
+=============================================  ===========================================================
+
+Hold is checked at FF with 8 ps of uncertainty. Each macro input needs about
+one hold buffer at FF.
