@@ -1,0 +1,57 @@
+# ===========================================================================
+# csu.toml  Copperhead-CSU sign-off configuration
+# ===========================================================================
+
+include = "signoff/csu.limits.toml"
+design  = "design.json"
+
+# CI points stage at the routed database, and the power runs name a load
+[vars]
+stage = "final"
+load  = "test=workload"
+
+[files]
+synth = "build/flow/synth/csu.v"
+def   = "build/flow/$stage/csu.def"
+gds   = "build/flow/final/csu.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "$load"
