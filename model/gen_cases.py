@@ -1,0 +1,467 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# gen_cases.py  Test vector generator for tests/cases
+# ===========================================================================
+
+import math
+import os
+import random
+import struct
+import sys
+
+sys.path.insert(1, os.path.dirname(os.path.abspath(__file__)))
+
+import csu_model as model
+from csu_model import CLIP, CULL, NONE, SETUP, NUM_FACES
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(
+    os.path.abspath(__file__))), 'tests', 'cases')
+
+NEAR_HALF      = 0x3F000000
+NEAR_QUARTER   = 0x3E800000
+NEAR_2E_3      = 0x3B03126F
+POSITIVE_NAN   = 0x7FC00000
+NEGATIVE_NAN   = 0xFFC00001
+POSITIVE_INF   = 0x7F800000
+NEGATIVE_INF   = 0xFF800000
+DENORMAL_SMALL = 0x00000001
+DENORMAL_LARGE = 0x807FFFFF
+
+# ---------------------------------------------------------------------------
+# Geometry helpers
+# ---------------------------------------------------------------------------
+
+
+def bits(value):
+    return struct.unpack('>I', struct.pack('>f', value))[0]
+
+
+def from_frame(face, frame):
+    vertex = [0, 0, 0]
+    for (axis, flip), value in zip(model.FACE_TABLE[face], frame):
+        vertex[axis] = -value if flip else value
+    return tuple(vertex)
+
+
+def from_frame_bits(face, frame):
+    vertex = [0, 0, 0]
+    for (axis, flip), value in zip(model.FACE_TABLE[face], frame):
+        vertex[axis] = model.negate(value) if flip else value
+    return tuple(vertex)
+
+
+def to_bits(vertices):
+    return [tuple(bits(coord) for coord in vertex) for vertex in vertices]
+
+
+def face_triangle(rng, face, centre, size, depth, jitter=0.05):
+    # Small triangle around centre (face units) at distance depth
+    vertices = []
+    for corner in range(3):
+        angle = rng.uniform(0.0, 6.2832)
+        radius = size * rng.uniform(0.5, 1.0)
+        a = centre[0] + radius * math.cos(angle + corner * 2.0944)
+        b = centre[1] + radius * math.sin(angle + corner * 2.0944)
+        d = depth * rng.uniform(1.0 - jitter, 1.0 + jitter)
+        vertices.append(from_frame(face, (a * d, b * d, d)))
+    return to_bits(vertices)
+
+
+def random_depth(rng, low=0.5, high=100.0):
+    return low * (high / low) ** rng.random()
+
+
+def pixel_size(rng, face_exp, low, high):
+    # Triangle radius in face units for a radius in pixels
+    pixels = low * (high / low) ** rng.random()
+    return pixels / (1 << (face_exp - 1))
+
+
+def edge_centre(rng, edge, across):
+    along = rng.uniform(-0.9, 0.9)
+    offset = rng.uniform(-across, across)
+    side = 1.0 if edge & 1 else -1.0
+    if edge < 2:
+        return (side + offset, along)
+    return (along, side + offset)
+
+
+def corner_centre(rng, across):
+    return (rng.choice((-1.0, 1.0)) + rng.uniform(-across, across),
+            rng.choice((-1.0, 1.0)) + rng.uniform(-across, across))
+
+
+def inner_centre(rng, size, margin=0.02):
+    limit = 1.0 - size - margin
+    return (rng.uniform(-limit, limit), rng.uniform(-limit, limit))
+
+
+def swap_winding(vertices):
+    return [vertices[0], vertices[2], vertices[1]]
+
+
+# ---------------------------------------------------------------------------
+# Case builder
+# ---------------------------------------------------------------------------
+
+
+class Case:
+
+    def __init__(self, name, near=model.DEFAULT_NEAR,
+                 face_exp=model.DEFAULT_FACE_SIZE, prim_base=0):
+        self.name = name
+        self.near = near
+        self.face_exp = face_exp
+        self.prim_base = prim_base
+        self.words = []
+        self.result = model.CaseResult(near, face_exp)
+        self.record_counts = [0] * NUM_FACES
+
+    def trial(self, vertices, cull_mode=0):
+        prim_id = (self.prim_base + len(self.words)) & model.PRIM_ID_MASK
+        word = model.encode_triangle(vertices, prim_id, cull_mode)
+        return word, model.process_triangle(word, self.near, self.face_exp)
+
+    def accept(self, word, outcome):
+        self.words.append(word)
+        self.result.add(outcome)
+        for face in range(NUM_FACES):
+            if outcome.outcomes[face] in (SETUP, CLIP):
+                self.record_counts[face] += 1
+
+    def add(self, vertices, cull_mode=0):
+        word, outcome = self.trial(vertices, cull_mode)
+        self.accept(word, outcome)
+        return outcome
+
+    def write(self):
+        model.write_case(os.path.join(CASES_DIR, self.name), self.words,
+                         self.result)
+
+
+def setups_only(outcome):
+    return all(kind in (SETUP, NONE) for kind in outcome.outcomes)
+
+
+def setup_faces(outcome):
+    return [face for face in range(NUM_FACES) if outcome.outcomes[face] == SETUP]
+
+
+# ---------------------------------------------------------------------------
+# workload
+# ---------------------------------------------------------------------------
+
+
+def make_workload():
+    rng = random.Random(1001)
+    case = Case('workload', prim_base=0x0100000)
+    target = 2000
+    slack = 6
+
+    while len(case.words) < target:
+        low = min(case.record_counts)
+        candidates = [face for face in range(NUM_FACES)
+                      if case.record_counts[face] <= low + slack]
+        face = rng.choice(candidates)
+        pick = rng.random()
+        depth = random_depth(rng)
+        if pick < 0.64:
+            size = pixel_size(rng, case.face_exp, 1.5, 24.0)
+            if rng.random() < 0.05:
+                size = pixel_size(rng, case.face_exp, 24.0, 160.0)
+            centre, wanted = inner_centre(rng, size), 1
+        elif pick < 0.93:
+            size = pixel_size(rng, case.face_exp, 3.0, 24.0)
+            centre, wanted = edge_centre(rng, rng.randrange(4), size * 0.5), 2
+        else:
+            size = pixel_size(rng, case.face_exp, 3.0, 24.0)
+            centre, wanted = corner_centre(rng, size * 0.3), 3
+
+        word, outcome = case.trial(face_triangle(rng, face, centre, size, depth))
+        faces = setup_faces(outcome)
+        if not setups_only(outcome) or len(faces) != wanted:
+            continue
+        if any(case.record_counts[reached] > low + slack + 2 for reached in faces):
+            continue
+        case.accept(word, outcome)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# single and oneface
+# ---------------------------------------------------------------------------
+
+
+def one_face_triangle(case, rng, face, large_share):
+    while True:
+        if rng.random() < large_share:
+            size = pixel_size(rng, case.face_exp, 24.0, 400.0)
+        else:
+            size = pixel_size(rng, case.face_exp, 1.0, 24.0)
+        size = min(size, 0.45)
+        vertices = face_triangle(rng, face, inner_centre(rng, size), size,
+                                 random_depth(rng, 0.2, 1000.0))
+        cull_mode = rng.choice((0, 0, 1, 2))
+        for attempt in range(2):
+            word, outcome = case.trial(vertices, cull_mode)
+            if setup_faces(outcome) == [face] and setups_only(outcome):
+                return word, outcome
+            vertices = swap_winding(vertices)
+
+
+def make_single():
+    rng = random.Random(1002)
+    case = Case('single', prim_base=0x0200000)
+    for index in range(600):
+        case.accept(*one_face_triangle(case, rng, index % NUM_FACES, 0.15))
+    return case
+
+
+def make_oneface():
+    rng = random.Random(1003)
+    case = Case('oneface', prim_base=0x0300000)
+    for index in range(400):
+        case.accept(*one_face_triangle(case, rng, 2, 0.3))
+    return case
+
+
+# ---------------------------------------------------------------------------
+# mixed
+# ---------------------------------------------------------------------------
+
+
+def six_face_triangle(rng):
+    while True:
+        radius = random_depth(rng, 1.0, 50.0)
+        vertices = []
+        for corner in range(3):
+            vertices.append(tuple(rng.uniform(-radius, radius) for axis in range(3)))
+        vertices = to_bits(vertices)
+        word = model.encode_triangle(vertices, 0, 0)
+        classes = model.classify(model.decode_triangle(word)[0],
+                                 model.DEFAULT_NEAR, model.DEFAULT_FACE_SIZE)
+        if CULL not in classes:
+            return vertices
+
+
+def nonfinite_triangle(rng):
+    vertices = [list(vertex) for vertex in
+                face_triangle(rng, rng.randrange(NUM_FACES), (0.0, 0.0), 0.05, 5.0)]
+    special = rng.choice((POSITIVE_NAN, NEGATIVE_NAN, POSITIVE_INF, NEGATIVE_INF,
+                          0x7F800001, 0xFFFFFFFF))
+    vertices[rng.randrange(3)][rng.randrange(3)] = special
+    return [tuple(vertex) for vertex in vertices]
+
+
+def behind_triangle(rng):
+    # Every coordinate below the near distance, so every face is behind
+    limit = 0.099
+    return to_bits([tuple(rng.uniform(-limit, limit) for axis in range(3))
+                    for corner in range(3)])
+
+
+def near_crossing_triangle(rng):
+    face = rng.randrange(NUM_FACES)
+    far = random_depth(rng, 0.5, 20.0)
+    vertices = []
+    behind = rng.choice((1, 2))
+    for corner in range(3):
+        a, b = rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5)
+        d = rng.uniform(0.0, 0.09) if corner < behind else far * rng.uniform(0.9, 1.1)
+        vertices.append(from_frame(face, (a * max(d, far), b * max(d, far), d)))
+    rng.shuffle(vertices)
+    return to_bits(vertices)
+
+
+def degenerate_triangle(rng):
+    face = rng.randrange(NUM_FACES)
+    depth = random_depth(rng)
+    pick = rng.randrange(3)
+    if pick == 0:
+        vertices = face_triangle(rng, face, inner_centre(rng, 0.1), 0.05, depth)
+        return [vertices[0], vertices[1], vertices[0]]
+    if pick == 1:
+        vertex = face_triangle(rng, face, inner_centre(rng, 0.1), 0.05, depth)[0]
+        return [vertex, vertex, vertex]
+    size = 2.0 ** -14
+    return face_triangle(rng, face, inner_centre(rng, 0.1), size, depth, 0.0)
+
+
+def edge_vertex_triangle(rng):
+    # One or more vertices exactly on an edge plane (|u| = d or |v| = d)
+    face = rng.randrange(NUM_FACES)
+    depth = bits(float(rng.randrange(1, 64)))
+    frames = []
+    for corner in range(3):
+        along = bits(rng.uniform(-0.8, 0.8) * model.decode_value(depth))
+        edge = depth if rng.random() < 0.5 else model.negate(depth)
+        frames.append((edge, along, depth) if rng.random() < 0.5 else (along, edge, depth))
+    if rng.random() < 0.5:
+        frames[2] = (bits(rng.uniform(-0.5, 0.5) * model.decode_value(depth)),
+                     bits(rng.uniform(-0.5, 0.5) * model.decode_value(depth)), depth)
+    return [from_frame_bits(face, frame) for frame in frames]
+
+
+def zero_denormal_triangle(rng):
+    face = rng.randrange(NUM_FACES)
+    vertices = [list(vertex) for vertex in
+                face_triangle(rng, face, inner_centre(rng, 0.2), 0.2, random_depth(rng))]
+    specials = (0x00000000, 0x80000000, DENORMAL_SMALL, DENORMAL_LARGE,
+                0x00400000, 0x80000001)
+    for count in range(rng.randrange(1, 4)):
+        vertices[rng.randrange(3)][rng.randrange(3)] = rng.choice(specials)
+    return [tuple(vertex) for vertex in vertices]
+
+
+def make_mixed():
+    rng = random.Random(1004)
+    case = Case('mixed', prim_base=0x0400000)
+    makers = (
+        ('six',      35, lambda: (six_face_triangle(rng), rng.randrange(4))),
+        ('edge',     60, lambda: (face_triangle(rng, rng.randrange(NUM_FACES),
+                                                edge_centre(rng, rng.randrange(4), 0.02),
+                                                pixel_size(rng, 10, 4.0, 60.0),
+                                                random_depth(rng)), 0)),
+        ('corner',   40, lambda: (face_triangle(rng, rng.randrange(NUM_FACES),
+                                                corner_centre(rng, 0.01),
+                                                pixel_size(rng, 10, 4.0, 60.0),
+                                                random_depth(rng)), 0)),
+        ('nonfinite', 25, lambda: (nonfinite_triangle(rng), 0)),
+        ('behind',   20, lambda: (behind_triangle(rng), 0)),
+        ('near',     60, lambda: (near_crossing_triangle(rng), rng.randrange(4))),
+        ('winding', 120, lambda: (face_triangle(rng, rng.randrange(NUM_FACES),
+                                                inner_centre(rng, 0.1),
+                                                pixel_size(rng, 10, 2.0, 50.0),
+                                                random_depth(rng)),
+                                  rng.randrange(4))),
+        ('degenerate', 40, lambda: (degenerate_triangle(rng), rng.randrange(3))),
+        ('edgevertex', 50, lambda: (edge_vertex_triangle(rng), 0)),
+        ('zero',     50, lambda: (zero_denormal_triangle(rng), rng.randrange(3))),
+    )
+    plan = [maker for name, count, maker in makers for index in range(count)]
+    rng.shuffle(plan)
+    for maker in plan:
+        vertices, cull_mode = maker()
+        case.add(vertices, cull_mode)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# guard_small and guard_large
+# ---------------------------------------------------------------------------
+
+
+def guard_limit(depth, face_exp):
+    return depth + ((15 - face_exp) << 23)
+
+
+def make_guard(name, face_exp, near, seed, prim_base):
+    rng = random.Random(seed)
+    case = Case(name, near=near, face_exp=face_exp, prim_base=prim_base)
+    near_value = model.decode_value(near)
+    depths = [near, near + 1, bits(near_value * 3.0), bits(1.0), bits(37.5),
+              bits(near_value * 1000.0)]
+
+    for face in range(NUM_FACES):
+        for depth in depths:
+            limit = guard_limit(depth, face_exp)
+            for coord in range(2):
+                for sign in (0, model.SIGN_BIT):
+                    for step in (-2, -1, 0, 1):
+                        edge = (limit + step) | sign
+                        other = bits(rng.uniform(-0.5, 0.5) * model.decode_value(depth))
+                        frame = (edge, other, depth) if coord == 0 else (other, edge, depth)
+                        size = 0.3
+                        rest_depth = model.decode_value(depth) * rng.uniform(1.0, 2.0)
+                        rest = [from_frame(face, (rng.uniform(-size, size) * rest_depth,
+                                                  rng.uniform(-size, size) * rest_depth,
+                                                  rest_depth))
+                                for corner in range(2)]
+                        vertices = [from_frame_bits(face, frame)] + to_bits(rest)
+                        rng.shuffle(vertices)
+                        case.add(vertices, rng.randrange(3))
+
+        # Just below the near plane
+        for depth in (near - 1, near - 2):
+            frame = (bits(0.25 * near_value), bits(-0.25 * near_value), depth)
+            far = model.decode_value(near) * 4.0
+            rest = [from_frame(face, (rng.uniform(-0.3, 0.3) * far,
+                                      rng.uniform(-0.3, 0.3) * far, far))
+                    for corner in range(2)]
+            case.add([from_frame_bits(face, frame)] + to_bits(rest), 0)
+
+        # Limit past the largest exponent counts as inside
+        huge = 0x7E800000 + rng.randrange(0x100)
+        frame = (0x7F7FFFFF, bits(rng.uniform(-1.0, 1.0)), huge)
+        rest = [from_frame(face, (rng.uniform(-1e37, 1e37), rng.uniform(-1e37, 1e37),
+                                  model.decode_value(huge) * 1.5))
+                for corner in range(2)]
+        case.add([from_frame_bits(face, frame)] + to_bits(rest), 0)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# reconfig
+# ---------------------------------------------------------------------------
+
+
+def make_reconfig():
+    rng = random.Random(1007)
+    case = Case('reconfig', near=NEAR_QUARTER, face_exp=8, prim_base=0x0700000)
+    for index in range(200):
+        face = rng.randrange(NUM_FACES)
+        pick = index % 4
+        if pick == 0:
+            # One vertex between the default and the new near distance
+            vertices = [from_frame(face, (rng.uniform(-0.2, 0.2), rng.uniform(-0.2, 0.2),
+                                          rng.uniform(0.11, 0.24)))]
+            vertices += [from_frame(face, (rng.uniform(-1.0, 1.0), rng.uniform(-1.0, 1.0),
+                                           rng.uniform(2.0, 3.0))) for corner in range(2)]
+            vertices = to_bits(vertices)
+        elif pick == 1:
+            # One vertex between the two guard bands
+            depth = rng.uniform(1.0, 4.0)
+            ratio = rng.uniform(33.0, 120.0) * rng.choice((-1.0, 1.0))
+            vertices = [from_frame(face, (ratio * depth, rng.uniform(-0.5, 0.5) * depth, depth))]
+            vertices += [from_frame(face, (rng.uniform(-0.5, 0.5) * depth,
+                                           rng.uniform(-0.5, 0.5) * depth, depth))
+                         for corner in range(2)]
+            vertices = to_bits(vertices)
+        elif pick == 2:
+            vertices = face_triangle(rng, face, edge_centre(rng, rng.randrange(4), 0.05),
+                                     pixel_size(rng, 8, 2.0, 20.0), random_depth(rng))
+        else:
+            vertices = face_triangle(rng, face, inner_centre(rng, 0.2),
+                                     pixel_size(rng, 8, 1.0, 30.0), random_depth(rng))
+        case.add(vertices, rng.randrange(3))
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+BUILDERS = {
+    'workload':    make_workload,
+    'single':      make_single,
+    'oneface':     make_oneface,
+    'mixed':       make_mixed,
+    'guard_small': lambda: make_guard('guard_small', 4, NEAR_HALF, 1005, 0x0500000),
+    'guard_large': lambda: make_guard('guard_large', 12, NEAR_2E_3, 1006, 0x0600000),
+    'reconfig':    make_reconfig,
+}
+
+
+def main(names):
+    for name in names or BUILDERS:
+        case = BUILDERS[name]()
+        case.write()
+        result = case.result
+        print('%-12s triangles %5d  records %5d  faces %s  drop %d  clip %d  cull %d'
+              % (name, result.triangles, result.record_count,
+                 [len(records) for records in result.faces],
+                 result.drop_count, result.clip_count, result.cull_count))
+
+
+if __name__ == '__main__':
+    main(sys.argv[1:])
