@@ -12,7 +12,7 @@ sys.path.insert(1, os.path.dirname(os.path.abspath(__file__)))
 
 import csu_lane
 import csu_model as model
-from csu_model import CLIP, CULL, NONE, SETUP, NUM_FACES
+from csu_model import CLIP, CULL, SETUP, NUM_FACES
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(
     os.path.abspath(__file__))), 'tests', 'cases')

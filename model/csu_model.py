@@ -301,7 +301,7 @@ def write_case(folder, words, result):
 
 def summary():
     lines = ['Copperhead-CSU reference model',
-             '  %-28s %d' % ('faces', NUM_FACES),
+             '  %-28s %s' % ('faces', ' '.join(FACE_NAMES)),
              '  %-28s 0x%08X' % ('default NEAR', DEFAULT_NEAR),
              '  %-28s %d' % ('default FACE_SIZE', DEFAULT_FACE_SIZE),
              '  operators of one lane setup']
