@@ -128,6 +128,25 @@ def check_hand_cases():
     check(model.classify(base, model.DEFAULT_NEAR, 10)[0] == SETUP,
           'hand case "finite twin of the non-finite case": face 0 setup')
 
+    # Counters on a short hand-made case
+    crossing = HAND_CASES[6][1]
+    single = raw((0, 0, bits(1)), (bits(0.1), 0, bits(1)), (0, bits(0.1), bits(1)))
+    nan = [list(vertex) for vertex in single]
+    nan[2][0] = 0x7FC00000
+    words = [model.encode_triangle(crossing, 1, 3),
+             model.encode_triangle(single, 2, 3),
+             model.encode_triangle(single, 3, 0),
+             model.encode_triangle([tuple(vertex) for vertex in nan], 4, 0),
+             model.encode_triangle(SIX_FACE, 5, 3)]
+    result = model.run_case(words)
+    check([len(records) for records in result.faces] == [1, 1, 1, 1, 3, 1],
+          'counters case: face record counts %s' % [len(r) for r in result.faces])
+    check((result.drop_count, result.clip_count, result.cull_count,
+           result.record_count) == (1, 7, 1, 8),
+          'counters case: drop %d clip %d cull %d total %d'
+          % (result.drop_count, result.clip_count, result.cull_count,
+             result.record_count))
+
     # Denormal flush and negation in the frames
     frame = model.face_frame(1, (0x00000005, 0x80000003, bits(2.0)))
     check(frame == (bits(2.0), 0x80000000, 0x80000000),
@@ -359,6 +378,22 @@ def check_mixed():
     check(info[10] > 0, 'mixed: no clip records')
     check(modes_culled >= {0, 1, 2, 3}, 'mixed: culls under modes %s' % modes_culled)
     check(degenerate > 0, 'mixed: no degenerate cull under mode 0')
+
+    # Special coordinates and vertices on edge planes
+    coords = [coord for word in words for vertex in model.decode_triangle(word)[0]
+              for coord in vertex]
+    check(0x80000000 in coords and 0 in coords, 'mixed: no +0 or -0 coordinate')
+    check(any(coord & 0x7F800000 == 0 and coord & 0x007FFFFF for coord in coords),
+          'mixed: no denormal coordinate')
+    on_edge = 0
+    for word in words:
+        for vertex in model.decode_triangle(word)[0]:
+            for face in range(NUM_FACES):
+                u, v, d = model.face_frame(face, vertex)
+                if model.order_key(d) > 0 and d in (u & model.MAGNITUDE_MASK,
+                                                    v & model.MAGNITUDE_MASK):
+                    on_edge += 1
+    check(on_edge > 0, 'mixed: no vertex on a face edge plane')
 
 
 def check_guard(name, face_exp):
