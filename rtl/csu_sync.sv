@@ -1,0 +1,24 @@
+// ===========================================================================
+// csu_sync.sv  Two-stage synchroniser
+// ===========================================================================
+
+module csu_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // Each bit is an independent level, so no bus coherence is implied
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  always_ff @(posedge clk) begin
+    sync_stage1 <= d;
+    sync_stage2 <= sync_stage1;
+  end
+
+  assign q = sync_stage2;
+
+endmodule
