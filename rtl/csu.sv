@@ -228,8 +228,8 @@ module csu #(
   // Lanes
   // ---------------------------------------------------------------------------
 
+  // A lane result is either a record (out_valid) or a cull (lane_cull)
   logic [NUM_LANES-1:0]        lane_valid;
-  logic [NUM_LANES-1:0]        lane_out_cull;
   logic [NUM_LANES-1:0][2:0]   lane_out_face;
   logic [NUM_LANES-1:0][511:0] lane_record;
 
@@ -247,13 +247,11 @@ module csu #(
       .near_dist   (near_dist),
       .face_exp    (face_exp),
       .out_valid   (lane_valid[lane]),
-      .out_cull    (lane_out_cull[lane]),
+      .out_cull    (lane_cull[lane]),
       .out_face    (lane_out_face[lane]),
       .out_record  (lane_record[lane])
     );
   end
-
-  assign lane_cull = lane_valid & lane_out_cull;
 
   // ---------------------------------------------------------------------------
   // Plane caches
@@ -277,10 +275,12 @@ module csu #(
       land_cull   = 1'b0;
       land_record = '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (lane_valid[lane] && lane_out_face[lane] == 3'(face)) begin
-          land_valid  = land_valid | !lane_out_cull[lane];
-          land_cull   = land_cull | lane_out_cull[lane];
-          land_record = land_record | lane_record[lane];
+        if (lane_out_face[lane] == 3'(face)) begin
+          land_cull = land_cull | lane_cull[lane];
+          if (lane_valid[lane]) begin
+            land_valid  = 1'b1;
+            land_record = land_record | lane_record[lane];
+          end
         end
       end
     end
