@@ -1,0 +1,52 @@
+# ============================================================================
+# equiv.mk  Equivalence of the last layout netlist with the RTL
+# ============================================================================
+
+EQUIV_TOOL    ?= eqcheck
+REF_TOOL      ?= gatesyn
+EQUIV_DIR     ?= build/equiv
+EQUIV_DEF     ?= $(FLOW_OUT)/route/csu.def
+EQUIV_LIBS    ?= $(SLOW_LIBERTY)
+EQUIV_WALL_S  ?= 3600
+EQUIV_THREADS ?= $(CHECK_THREADS)
+EQUIV_MACROS  ?= fakeram7_64x256 fakeregfile_64x64
+
+equiv_comma   := ,
+equiv_empty   :=
+equiv_space   := $(equiv_empty) $(equiv_empty)
+equiv_libs     = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))')))
+
+.PHONY: check-equiv
+
+# The checker refuses paths through links and inputs in its own folder,
+# so it runs in the real folder with its inputs in in/.
+check-equiv:
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@$(check_env) NETLIST_DEF=$(EQUIV_DEF) NETLIST_OUT=$(EQUIV_DIR)/in/net.v \
+	  $(call check_layout,scripts/write_netlist.tcl,$(EQUIV_DIR)/netlist.log) \
+	  || { tail -5 $(EQUIV_DIR)/netlist.log; echo "FAIL: no netlist from $(EQUIV_DEF)"; exit 1; }
+	@$(REF_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) -G $(DESIGN_PARAMETERS) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v \
+	  $(RTL_SOURCES) $(MACRO_MODELS) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -5 $(EQUIV_DIR)/ref.log; echo "FAIL: no reference from the RTL"; exit 1; }
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	   echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	   echo "liberty_files: [$(equiv_libs)]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk', 'clk_reg']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; \
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -5 run.log; \
+	if [ $$status = 0 ]; then echo "PASS: the layout netlist equals the RTL"; \
+	else echo "FAIL: the checker ended with $$status (0 equal, 1 different, 2 no answer)"; exit 1; fi
