@@ -1,0 +1,149 @@
+# ============================================================================
+# checks.mk  The project's own layout, scan, reset and power checks
+# ============================================================================
+
+include tools/checks.mk
+
+CHECK_OUT       ?= build/checks
+CHECK_THREADS   ?= 2
+PYTHON          ?= python3
+FLOW_OUT        ?= build/flow
+FLOW_HOME       ?= /opt/orfs/flow
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+CHECK_SYNTH     ?= $(FLOW_OUT)/synth/csu.v
+CHECK_PLACE_DEF ?= $(FLOW_OUT)/place/csu.def
+CHECK_ROUTE_DEF ?= $(FLOW_OUT)/route/csu.def
+CHECK_FINAL_DEF ?= $(FLOW_OUT)/final/csu.def
+CHECK_NETLIST   ?= $(FLOW_OUT)/final/csu.v
+CHECK_SDC       ?= constraints/csu_func.sdc
+
+# Every threshold flavour is read, so that a stray SLVT cell is counted.
+CHECK_LEFS      ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CHECK_LIBS      ?= $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+CHECK_RCX       ?= $(PLATFORM_DIR)/rcx_patterns.rules
+CHECK_WIRE_RC   ?= $(PLATFORM_DIR)/setRC.tcl
+MACRO_MODELS    ?= rtl/macro_models/fakeram7_64x256.sv rtl/macro_models/fakeregfile_64x64.sv
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+CHECK_START_PCT   ?= 63
+CHECK_START_TOL   ?= 3
+CHECK_CHANNEL_UM  ?= 14
+CHECK_HALO_UM     ?= $(MACRO_HALO)
+CHECK_CHAINS      ?= 16
+CHECK_MIN_LAYER   ?= $(MIN_ROUTING_LAYER)
+CHECK_MAX_LAYER   ?= $(MAX_ROUTING_LAYER)
+CHECK_MAX_SLVT    ?= 25
+CHECK_MIN_GATED   ?= 90
+CHECK_IDLE_PCT    ?= 15
+CHECK_HALF_PCT    ?= 60
+CHECK_LOADS       ?= workload idle halfrate
+
+check_env = CHECK_LEFS='$(CHECK_LEFS)' CHECK_THREADS=$(CHECK_THREADS)
+
+.PHONY: own-checks check-floorplan check-clocks check-vt check-gating check-utilisation \
+        check-scan-shift check-reset-x check-power check-cases
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets on the placed design
+# ----------------------------------------------------------------------------
+
+check-floorplan:
+	@mkdir -p $(CHECK_OUT)
+	@status=0; \
+	$(check_env) CHECK_DEF=$(CHECK_PLACE_DEF) CHECK_HALO_UM='$(CHECK_HALO_UM)' \
+	CHECK_CHANNEL_UM=$(CHECK_CHANNEL_UM) CHECK_CHAINS=$(CHECK_CHAINS) \
+	CHECK_MIN_LAYER='$(CHECK_MIN_LAYER)' CHECK_MAX_LAYER='$(CHECK_MAX_LAYER)' \
+	$(call check_layout,scripts/check_floorplan.tcl,$(CHECK_OUT)/floorplan.log) || status=1; \
+	grep -E '^(chain|FAIL|PASS)' $(CHECK_OUT)/floorplan.log || { tail -5 $(CHECK_OUT)/floorplan.log; status=1; }; \
+	$(PYTHON) scripts/check_utilisation.py --lef $(CHECK_LEFS) --synth $(CHECK_SYNTH) \
+	  --stage place=$(CHECK_PLACE_DEF) --start-pct $(CHECK_START_PCT) --tolerance-pct $(CHECK_START_TOL) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock latency and skew
+# ----------------------------------------------------------------------------
+
+check-clocks:
+	@mkdir -p $(CHECK_OUT)
+	@$(check_env) CHECK_LIBS='$(CHECK_LIBS)' CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SDC=$(CHECK_SDC) \
+	CHECK_RCX=$(CHECK_RCX) CHECK_WIRE_RC=$(CHECK_WIRE_RC) \
+	$(call check_layout,scripts/report_clocks.tcl,$(CHECK_OUT)/clocks.log) || status=1; \
+	sed -n '/^clock /,$$p' $(CHECK_OUT)/clocks.log | grep -v '^\[' ; \
+	grep -q '^PASS' $(CHECK_OUT)/clocks.log && [ "$$status" != 1 ]
+
+# ----------------------------------------------------------------------------
+# Threshold mix, clock gating and utilisation
+# ----------------------------------------------------------------------------
+
+check-vt:
+	@$(PYTHON) scripts/check_vt_mix.py --def $(CHECK_FINAL_DEF) --max-slvt-pct $(CHECK_MAX_SLVT)
+
+check-gating:
+	@mkdir -p $(CHECK_OUT)
+	@$(check_env) CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_MIN_GATED_PCT=$(CHECK_MIN_GATED) \
+	$(call check_layout,scripts/check_clock_gating.tcl,$(CHECK_OUT)/gating.log) || status=1; \
+	grep -E '^(clk|FAIL|PASS)' $(CHECK_OUT)/gating.log || tail -5 $(CHECK_OUT)/gating.log; \
+	grep -q '^PASS' $(CHECK_OUT)/gating.log && [ "$$status" != 1 ]
+
+check-utilisation:
+	@$(PYTHON) scripts/check_utilisation.py --lef $(CHECK_LEFS) --synth $(CHECK_SYNTH) \
+	  --stage place=$(CHECK_PLACE_DEF) route=$(CHECK_ROUTE_DEF) final=$(CHECK_FINAL_DEF) \
+	  --start-pct $(CHECK_START_PCT) --tolerance-pct $(CHECK_START_TOL)
+
+# ----------------------------------------------------------------------------
+# Simulations of the final netlist
+# ----------------------------------------------------------------------------
+
+# The platform models the RVT cells only; the other flavours are the same
+# functions under other names, so renamed copies are made at run time.
+CELL_MODEL_DIR = $(CHECK_OUT)/cells
+CELL_MODELS    = $(foreach flavour,R L SL,$(CELL_MODEL_DIR)/cells_$(flavour).v)
+
+$(CELL_MODEL_DIR)/cells_%.v:
+	@mkdir -p $(@D)
+	@cat $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)) \
+	  | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+check-scan-shift: $(CELL_MODELS)
+	@mkdir -p $(CHECK_OUT)
+	@test -s $(CHECK_OUT)/floorplan.log || { echo "FAIL: no traced chains; run check-floorplan first"; exit 1; }
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv > $(CHECK_OUT)/scan_shift.f
+	@longest=$$(awk '/^chain/ {if ($$3 > n) n = $$3} END {print n + 0}' $(CHECK_OUT)/floorplan.log); \
+	$(call check_sim,$(CHECK_OUT)/scan_shift.f,scan_shift_tb,+cycles=$$((2 * longest + 32)),$(CHECK_OUT)/scan_shift.log) \
+	  || { tail -5 $(CHECK_OUT)/scan_shift.log; echo "FAIL: the simulation stopped"; exit 1; }
+	@$(PYTHON) scripts/check_scan_shift.py --log $(CHECK_OUT)/scan_shift.log \
+	  --chains $(CHECK_OUT)/floorplan.log --count $(CHECK_CHAINS)
+
+check-reset-x: $(CELL_MODELS)
+	@mkdir -p $(CHECK_OUT)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv > $(CHECK_OUT)/reset_x.f
+	@$(call check_sim,$(CHECK_OUT)/reset_x.f,reset_x_tb,,$(CHECK_OUT)/reset_x.log); status=$$?; \
+	grep -E 'RESET-X' $(CHECK_OUT)/reset_x.log || tail -5 $(CHECK_OUT)/reset_x.log; \
+	grep -q 'RESET-X PASS' $(CHECK_OUT)/reset_x.log && [ $$status = 0 ]
+
+# ----------------------------------------------------------------------------
+# Power at the three loads
+# ----------------------------------------------------------------------------
+
+# Each load is the sign-off's power check on its own bench run.
+check-power:
+	@for load in $(CHECK_LOADS); do \
+	  signoff run signoff/csu.toml --only power -D load=test=$$load -j $(CHECK_THREADS) \
+	    --out build/signoff_power_$$load > build/signoff_power_$$load.log 2>&1; \
+	  tail -1 build/signoff_power_$$load.log; \
+	done
+	@$(PYTHON) scripts/check_power.py --idle-pct $(CHECK_IDLE_PCT) --half-pct $(CHECK_HALF_PCT) \
+	  $(foreach load,$(CHECK_LOADS),$(load)=build/signoff_power_$(load)/report.json)
+
+own-checks: check-floorplan check-clocks check-vt check-gating check-utilisation \
+            check-scan-shift check-reset-x check-power
