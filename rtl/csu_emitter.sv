@@ -103,9 +103,13 @@ module csu_emitter #(
   // Next state, once for each value of rec_ready
   // -------------------------------------------------------------------------
 
+  // An empty queue passes the staged record straight to the port register,
+  // which saves one cycle of the read loop and so one queue entry.
+  logic queue_empty;
   logic cand_valid;
 
-  assign cand_valid = state.filled[state.current] != '0;
+  assign queue_empty = state.filled[state.current] == '0;
+  assign cand_valid  = ~queue_empty | state.staged[state.current];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -144,11 +148,17 @@ module csu_emitter #(
       // queues and read issue
       for (int t = 0; t < 2; t++) begin
         logic popped;
-        popped = pop & (s.current == 1'(t));
+        logic passed;
+        logic written;
+        logic removed;
+        popped  = pop & (s.current == 1'(t));
+        passed  = popped & (s.filled[t] == '0);
+        written = s.staged[t] & ~passed;
+        removed = popped & ~passed;
 
-        n.filled[t]      = s.filled[t] + count_t'(s.staged[t]) - count_t'(popped);
-        n.write_index[t] = s.staged[t] ? next_index(s.write_index[t]) : s.write_index[t];
-        n.read_index[t]  = popped ? next_index(s.read_index[t]) : s.read_index[t];
+        n.filled[t]      = s.filled[t] + count_t'(written) - count_t'(removed);
+        n.write_index[t] = written ? next_index(s.write_index[t]) : s.write_index[t];
+        n.read_index[t]  = removed ? next_index(s.read_index[t]) : s.read_index[t];
 
         reserved_after[t] = s.reserved[t] - count_t'(refused[t]) - count_t'(popped);
         remaining[t]      = s.length[t] - confirmed_now[t] - 6'(s.request[t]);
@@ -278,7 +288,8 @@ module csu_emitter #(
   logic [511:0] hold_data;
   logic [511:0] out_data;
 
-  assign cand_data = queue[state.current][state.read_index[state.current]];
+  assign cand_data = queue_empty ? staged_data[state.current]
+                                 : queue[state.current][state.read_index[state.current]];
   assign hold_data = state.out_valid ? out_data : cand_data;
 
   always_ff @(posedge clk) out_data <= rec_ready ? cand_data : hold_data;

@@ -32,15 +32,19 @@ verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 
 # Cases: name and arguments
 CASES=(
-  "random_1     +mode=random +seed=1 +cycles=30000"
-  "random_2     +mode=random +seed=2 +cycles=30000 +ready=40 +cull=40"
-  "random_3     +mode=random +seed=3 +cycles=30000 +ready=95 +flush=20"
-  "random_4     +mode=random +seed=4 +cycles=30000 +lanes=3 +flush=1"
-  "random_5     +mode=random +seed=5 +cycles=30000 +lanes=1 +ready=100"
-  "even_rate    +mode=even +seed=11 +cycles=40000 +rate_min=950"
-  "even_rate_3  +mode=even +seed=12 +cycles=40000 +lanes=3 +rate_min=950"
-  "single_face  +mode=share +share=100 +seed=13 +cycles=40000 +rate_min=450 +rate_max=500"
-  "share_75     +mode=share +share=75 +seed=14 +cycles=40000 +rate_max=667"
+  "random_1       +mode=random +seed=1 +cycles=30000"
+  "random_2       +mode=random +seed=2 +cycles=30000 +ready=40 +cull=40"
+  "random_3       +mode=random +seed=3 +cycles=30000 +ready=95 +flush=20"
+  "random_4       +mode=random +seed=4 +cycles=30000 +lanes=3 +flush=1"
+  "random_5       +mode=random +seed=5 +cycles=30000 +lanes=1 +ready=100"
+  "random_l0      +mode=random +seed=6 +cycles=30000 +latency=0"
+  "random_l0_3    +mode=random +seed=7 +cycles=30000 +latency=0 +lanes=3 +ready=90"
+  "even_rate      +mode=even +seed=11 +cycles=40000 +rate_min=950"
+  "even_rate_3    +mode=even +seed=12 +cycles=40000 +lanes=3 +rate_min=950"
+  "even_rate_l0   +mode=even +seed=13 +cycles=40000 +latency=0 +rate_min=950"
+  "single_face    +mode=share +share=100 +seed=14 +cycles=40000 +rate_min=450 +rate_max=500"
+  "single_face_l0 +mode=share +share=100 +seed=15 +cycles=40000 +latency=0 +rate_min=450 +rate_max=500"
+  "share_75       +mode=share +share=75 +seed=16 +cycles=40000 +rate_max=667"
 )
 
 failed=0
@@ -54,7 +58,7 @@ for entry in "${CASES[@]}"; do
     status=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-12s %s  %s\n' "$name" "$status" "$(grep -h '^RATE' "$OUT/$name.log" || true)"
+  printf '%-15s %s  %s\n' "$name" "$status" "$(grep -h '^RATE' "$OUT/$name.log" || true)"
 done
 
 [ "$failed" -eq 0 ] || { echo "FAIL: $failed case(s)"; exit 1; }

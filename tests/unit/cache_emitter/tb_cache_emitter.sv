@@ -25,6 +25,10 @@ module tb_cache_emitter #(
   int    rate_min_tenths;
   int    rate_max_tenths;
   int    trace;
+  int    latency;
+  int    trace_from;
+  longint cycle_count = 0;
+  int     drain_cycles;
 
   // -------------------------------------------------------------------------
   // Design under test
@@ -134,12 +138,21 @@ module tb_cache_emitter #(
   longint       records_sent    = 0;
   longint       window_cycles   = 0;
   longint       window_sent     = 0;
+  longint       idle_no_batch   = 0;
+  longint       idle_starved    = 0;
+  longint       reads_refused   = 0;
   bit           measuring       = 1'b0;
 
   logic         last_valid;
   logic         last_ready;
   logic [511:0] last_data;
   logic         expect_sent;
+
+  function automatic int unbatched();
+    int total = 0;
+    for (int f = 0; f < 6; f++) total += arrived_tail[f] - arrived_head[f];
+    return total;
+  endfunction
 
   task automatic fail(string message);
     errors++;
@@ -185,18 +198,27 @@ module tb_cache_emitter #(
     return record;
   endfunction
 
+  // lane delay line, one slot a cycle
+  bit           lane_valid  [64][6];
+  bit           lane_cull   [64][6];
+  logic [511:0] lane_record [64][6];
+  int           lane_busy   = 0;
+  longint       drive_cycle = 0;
+
   task automatic drive();
     int lanes_left;
+    int slot;
     grant      = '0;
     cull       = '0;
     land_valid = '0;
     close      = '0;
+    drive_cycle++;
 
     if (mode == "random") rec_ready = $urandom_range(0, 99) < ready_percent;
     else                  rec_ready = 1'b1;
 
     // flush: no new triangles, then one close pulse once nothing is in flight
-    if (flushing && head_mask == '0 && busy == '0) begin
+    if (flushing && head_mask == '0 && lane_busy == 0 && busy == '0) begin
       close    = '1;
       flushing = 1'b0;
       for (int f = 0; f < 6; f++)
@@ -209,18 +231,28 @@ module tb_cache_emitter #(
     end
 
     lanes_left = lanes;
+    slot       = int'((drive_cycle + longint'(latency)) % 64);
     for (int f = 0; f < 6; f++) begin
       if (head_mask[f] && lanes_left > 0) begin
         if (!credit[f]) break;
         grant[f]     = 1'b1;
         head_mask[f] = 1'b0;
         lanes_left--;
-        if ($urandom_range(0, 99) < cull_percent) begin
-          cull[f] = 1'b1;
-        end else begin
-          land_valid[f]  = 1'b1;
-          land_record[f] = new_record(f);
-        end
+        lane_busy++;
+        lane_valid[slot][f] = 1'b1;
+        lane_cull[slot][f]  = $urandom_range(0, 99) < cull_percent;
+        if (!lane_cull[slot][f]) lane_record[slot][f] = new_record(f);
+      end
+    end
+
+    slot = int'(drive_cycle % 64);
+    for (int f = 0; f < 6; f++) begin
+      if (lane_valid[slot][f]) begin
+        cull[f]       = lane_cull[slot][f];
+        land_valid[f] = !lane_cull[slot][f];
+        if (!lane_cull[slot][f]) land_record[f] = lane_record[slot][f];
+        lane_valid[slot][f] = 1'b0;
+        lane_busy--;
       end
     end
 
@@ -233,7 +265,8 @@ module tb_cache_emitter #(
   // -------------------------------------------------------------------------
 
   task automatic check();
-    if (trace > 0) begin
+    cycle_count++;
+    if (trace > 0 && cycle_count >= trace_from) begin
       trace--;
       $display("%0t grant=%b land=%b credit=%b busy=%b read=%b done=%b close=%b valid=%b ready=%b data=%0d",
                $time, grant, land_valid, credit, busy, read, read_done, batch_close,
@@ -337,6 +370,12 @@ module tb_cache_emitter #(
     if (measuring) begin
       window_cycles++;
       if (rec_valid && rec_ready) window_sent++;
+      for (int f = 0; f < 6; f++)
+        if (read[f] && !cache_read[f]) reads_refused++;
+      if (!rec_valid) begin
+        if (!u_emitter.state.active[u_emitter.state.current]) idle_no_batch++;
+        else                                                  idle_starved++;
+      end
     end
   endtask
 
@@ -356,6 +395,8 @@ module tb_cache_emitter #(
     if (!$value$plusargs("rate_min=%d", rate_min_tenths)) rate_min_tenths = 0;
     if (!$value$plusargs("rate_max=%d", rate_max_tenths)) rate_max_tenths = 1000;
     if (!$value$plusargs("trace=%d", trace))           trace = 0;
+    if (!$value$plusargs("latency=%d", latency))       latency = 27;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = 0;
     void'($urandom(seed));
 
     for (int f = 0; f < 6; f++) begin
@@ -382,17 +423,21 @@ module tb_cache_emitter #(
       if (c == cycles / 5) measuring = 1'b1;
       drive();
     end
+
     measuring = 1'b0;
 
     // drain: stop offering, flush, take every record
     offering = 1'b0;
     flushing = 1'b1;
     mode     = "drain";
-    for (int c = 0; c < 4000 && (flushing || expected.size() != 0 || rec_valid
-                                 || busy != '0 || head_mask != '0 || read != '0); c++) begin
+    drain_cycles = 0;
+    while (drain_cycles < 4000 && (flushing || expected.size() != 0 || rec_valid || unbatched() != 0 || lane_busy != 0
+                                   || busy != '0 || head_mask != '0 || read != '0)) begin
       @(negedge clk);
       drive();
+      drain_cycles++;
     end
+    if (drain_cycles == 4000) fail("drain did not finish in 4000 cycles");
     @(negedge clk);
     drive();
     repeat (20) begin
@@ -403,7 +448,13 @@ module tb_cache_emitter #(
     for (int f = 0; f < 6; f++)
       if (arrived_tail[f] != arrived_head[f])
         fail($sformatf("face %0d: %0d records never closed", f, arrived_tail[f] - arrived_head[f]));
-    if (expected.size() != 0) fail($sformatf("%0d records never sent", expected.size()));
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d records never sent", expected.size()));
+      $display("emitter current=%0d active=%b face=%p length=%p confirmed=%p taken=%p reserved=%p filled=%p request=%b batches=%0d",
+               u_emitter.state.current, u_emitter.state.active, u_emitter.state.face, u_emitter.state.length,
+               u_emitter.state.confirmed, u_emitter.state.taken, u_emitter.state.reserved, u_emitter.state.filled,
+               u_emitter.state.request, u_emitter.state.batch_count);
+    end
     if (records_sent != records_landed)
       fail($sformatf("%0d records landed, %0d sent", records_landed, records_sent));
 
@@ -413,6 +464,8 @@ module tb_cache_emitter #(
       int tenths;
       tenths = int'((window_sent * 1000) / window_cycles);
       $display("RATE %0d.%0d%% of %0d cycles carried a record", tenths / 10, tenths % 10, window_cycles);
+      $display("IDLE %0d cycles with no closed batch, %0d with the current batch not yet read, %0d reads refused",
+               idle_no_batch, idle_starved, reads_refused);
       if (tenths < rate_min_tenths)
         fail($sformatf("rate %0d.%0d%% below %0d.%0d%%", tenths / 10, tenths % 10,
                        rate_min_tenths / 10, rate_min_tenths % 10));
