@@ -33,10 +33,8 @@ module csu_dispatch #(
   // Head register
   // ---------------------------------------------------------------------------
 
-  logic [5:0] remaining;
-  logic [5:0] head_clip;
-  logic       load;
-  logic       head_clk;
+  logic load;
+  logic head_clk;
 
   assign load = advance & in_valid & (|in_reach);
 
@@ -49,69 +47,127 @@ module csu_dispatch #(
 
   always_ff @(posedge head_clk) begin
     head_data <= in_data;
-    head_clip <= in_clip;
   end
+
+  // ---------------------------------------------------------------------------
+  // Remaining faces
+  // ---------------------------------------------------------------------------
+
+  // The remaining faces are held as a list in face order, entry 0 first, so
+  // that lane l always takes entry l and the grant needs no priority search.
+  // Entries are valid from 0 upwards.
+  logic [5:0]      queue_valid;
+  logic [5:0][2:0] queue_face;
+  logic [5:0]      queue_clip;
 
   // ---------------------------------------------------------------------------
   // Grant
   // ---------------------------------------------------------------------------
 
-  // A remaining face without a credit blocks every face after it, and each
-  // lane takes one face, lowest first
-  always_comb begin
-    logic blocked;
-    int   ahead;
+  // A face without a credit blocks the faces after it
+  logic [NUM_LANES-1:0] slot_ready;
 
-    blocked = 1'b0;
-    ahead   = 0;
-    for (int face = 0; face < 6; face++) begin
-      face_grant[face] = remaining[face] & credit[face] & !blocked & (ahead < NUM_LANES);
-      if (remaining[face]) begin
-        blocked = blocked | !credit[face];
-        ahead   = ahead + 1;
-      end
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_slot
+    assign slot_ready[lane] = !queue_valid[lane] | credit[queue_face[lane]];
+
+    if (lane == 0) begin : g_first
+      assign lane_grant[lane] = queue_valid[lane] & credit[queue_face[lane]];
+    end else begin : g_next
+      assign lane_grant[lane] = lane_grant[lane - 1] & queue_valid[lane] & credit[queue_face[lane]];
     end
-  end
 
-  always_comb begin
-    int lane;
-
-    lane       = 0;
-    lane_grant = '0;
-    lane_face  = '0;
-    lane_clip  = '0;
-    for (int face = 0; face < 6; face++) begin
-      if (face_grant[face]) begin
-        for (int index = 0; index < NUM_LANES; index++) begin
-          if (lane == index) begin
-            lane_grant[index] = 1'b1;
-            lane_face[index]  = 3'(face);
-            lane_clip[index]  = head_clip[face];
-          end
-        end
-        lane = lane + 1;
-      end
-    end
+    assign lane_face[lane] = queue_face[lane];
+    assign lane_clip[lane] = queue_clip[lane];
   end
 
   // An empty head advances as well
-  assign advance = ((remaining & ~face_grant) == 6'd0);
+  if (NUM_LANES < 6) begin : g_advance
+    assign advance = !queue_valid[NUM_LANES] & (&slot_ready);
+  end else begin : g_advance_all
+    assign advance = &slot_ready;
+  end
 
-  // ---------------------------------------------------------------------------
-  // Mask update
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      remaining <= 6'd0;
-    end else if (advance) begin
-      remaining <= in_valid ? in_reach : 6'd0;
-    end else begin
-      remaining <= remaining & ~face_grant;
+  always_comb begin
+    face_grant = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int face = 0; face < 6; face++) begin
+        if (lane_grant[lane] && queue_face[lane] == 3'(face)) begin
+          face_grant[face] = 1'b1;
+        end
+      end
     end
   end
 
-  assign head_busy = |remaining;
+  // ---------------------------------------------------------------------------
+  // List update
+  // ---------------------------------------------------------------------------
+
+  // New triangle: reached faces packed in face order
+  logic [5:0]      load_valid;
+  logic [5:0][2:0] load_face;
+  logic [5:0]      load_clip;
+
+  always_comb begin
+    int entry;
+
+    entry      = 0;
+    load_valid = '0;
+    load_face  = '0;
+    load_clip  = '0;
+    for (int face = 0; face < 6; face++) begin
+      if (in_reach[face]) begin
+        for (int index = 0; index < 6; index++) begin
+          if (entry == index) begin
+            load_valid[index] = 1'b1;
+            load_face[index]  = 3'(face);
+            load_clip[index]  = in_clip[face];
+          end
+        end
+        entry = entry + 1;
+      end
+    end
+  end
+
+  // Same triangle: the granted entries leave from the front
+  logic [5:0]      shift_valid;
+  logic [5:0][2:0] shift_face;
+  logic [5:0]      shift_clip;
+
+  always_comb begin
+    shift_valid = queue_valid;
+    shift_face  = queue_face;
+    shift_clip  = queue_clip;
+    for (int step = 1; step <= NUM_LANES; step++) begin
+      if (lane_grant[step - 1]) begin
+        shift_valid = {1'b0, shift_valid[5:1]};
+        shift_face  = {3'd0, shift_face[5:1]};
+        shift_clip  = {1'b0, shift_clip[5:1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else if (advance) begin
+      queue_valid <= in_valid ? load_valid : 6'd0;
+    end else begin
+      queue_valid <= shift_valid;
+    end
+  end
+
+  // Entry contents matter only where the entry is valid
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      queue_face <= load_face;
+      queue_clip <= load_clip;
+    end else begin
+      queue_face <= shift_face;
+      queue_clip <= shift_clip;
+    end
+  end
+
+  assign head_busy = queue_valid[0];
 
   // ---------------------------------------------------------------------------
   // Events
@@ -123,9 +179,9 @@ module csu_dispatch #(
       dropped      <= 1'b0;
       clip_granted <= 2'd0;
     end else begin
-      granted      <= |face_grant;
+      granted      <= lane_grant[0];
       dropped      <= advance & in_valid & !(|in_reach);
-      clip_granted <= 2'($countones(face_grant & head_clip));
+      clip_granted <= 2'($countones(lane_grant & lane_clip));
     end
   end
 

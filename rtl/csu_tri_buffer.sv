@@ -99,6 +99,13 @@ module csu_tri_buffer
 
   assign read = advance & stored_any;
 
+  // The advance arrives late, so it only selects among precomputed values
+  logic [6:0] stored_after_read;
+  logic [6:0] stored_after_write;
+
+  assign stored_after_read  = stored - 7'd1;
+  assign stored_after_write = stored + 7'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 6'd0;
@@ -106,10 +113,18 @@ module csu_tri_buffer
       stored        <= 7'd0;
       stored_any    <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 6'(in_valid);
-      read_pointer  <= read_pointer + 6'(read);
-      stored        <= stored + 7'(in_valid) - 7'(read);
-      stored_any    <= in_valid | (stored >= 7'd2) | ((stored == 7'd1) & !read);
+      if (in_valid) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (read) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+      if (in_valid & !read) begin
+        stored <= stored_after_write;
+      end else if (read & !in_valid) begin
+        stored <= stored_after_read;
+      end
+      stored_any <= in_valid | (stored >= 7'd2) | ((stored == 7'd1) & !read);
     end
   end
 
