@@ -61,5 +61,25 @@ for entry in "${CASES[@]}"; do
   printf '%-15s %s  %s\n' "$name" "$status" "$(grep -h '^RATE' "$OUT/$name.log" || true)"
 done
 
+# Bad inputs: each run must fail with the named message
+BAD_CASES=(
+  "bad_nocredit|grant without credit|+mode=random +seed=21 +cycles=5000 +inject=nocredit +ready=20"
+  "bad_corrupt|sent, expected|+mode=random +seed=22 +cycles=5000 +inject=corrupt"
+  "bad_drop|sent, expected|+mode=random +seed=23 +cycles=5000 +inject=drop"
+)
+
+for entry in "${BAD_CASES[@]}"; do
+  IFS='|' read -r name message args <<< "$entry"
+  # shellcheck disable=SC2086
+  if ! "$OUT/obj/tb_cache_emitter" $args > "$OUT/$name.log" 2>&1 \
+     && grep -q "$message" "$OUT/$name.log" && ! grep -q '^PASS' "$OUT/$name.log"; then
+    status="PASS (failed as it must)"
+  else
+    status="FAIL (the bad input went unnoticed)"
+    failed=$((failed + 1))
+  fi
+  printf '%-15s %s\n' "$name" "$status"
+done
+
 [ "$failed" -eq 0 ] || { echo "FAIL: $failed case(s)"; exit 1; }
 echo "PASS: all cases"

@@ -26,6 +26,7 @@ module tb_cache_emitter #(
   int    rate_max_tenths;
   int    trace;
   int    latency;
+  string inject;
   int    trace_from;
   longint cycle_count = 0;
   int     drain_cycles;
@@ -205,6 +206,11 @@ module tb_cache_emitter #(
   int           lane_busy   = 0;
   longint       drive_cycle = 0;
 
+  // what the lanes meant to deliver; differs from the ports only under +inject
+  bit           sent_valid  [6];
+  logic [511:0] sent_record [6];
+  bit           injected    = 1'b0;
+
   task automatic drive();
     int lanes_left;
     int slot;
@@ -213,6 +219,7 @@ module tb_cache_emitter #(
     land_valid = '0;
     close      = '0;
     drive_cycle++;
+    for (int f = 0; f < 6; f++) sent_valid[f] = 1'b0;
 
     if (mode == "random") rec_ready = $urandom_range(0, 99) < ready_percent;
     else                  rec_ready = 1'b1;
@@ -234,7 +241,7 @@ module tb_cache_emitter #(
     slot       = int'((drive_cycle + longint'(latency)) % 64);
     for (int f = 0; f < 6; f++) begin
       if (head_mask[f] && lanes_left > 0) begin
-        if (!credit[f]) break;
+        if (!credit[f] && inject != "nocredit") break;
         grant[f]     = 1'b1;
         head_mask[f] = 1'b0;
         lanes_left--;
@@ -251,6 +258,17 @@ module tb_cache_emitter #(
         cull[f]       = lane_cull[slot][f];
         land_valid[f] = !lane_cull[slot][f];
         if (!lane_cull[slot][f]) land_record[f] = lane_record[slot][f];
+        sent_valid[f]  = land_valid[f];
+        sent_record[f] = land_record[f];
+        if (land_valid[f] && !injected && drive_cycle > 1000) begin
+          if (inject == "corrupt") begin
+            land_record[f][300] = ~land_record[f][300];
+            injected = 1'b1;
+          end else if (inject == "drop") begin
+            land_valid[f] = 1'b0;
+            injected      = 1'b1;
+          end
+        end
         lane_valid[slot][f] = 1'b0;
         lane_busy--;
       end
@@ -310,8 +328,8 @@ module tb_cache_emitter #(
       physical[f] += int'(grant[f]) - int'(cull[f]) - int'(cache_read[f]);
       if (physical[f] > 64) fail($sformatf("face %0d: %0d positions reserved", f, physical[f]));
 
-      if (land_valid[f]) begin
-        arrived[f][arrived_tail[f] % 256] = land_record[f];
+      if (sent_valid[f]) begin
+        arrived[f][arrived_tail[f] % 256] = sent_record[f];
         arrived_tail[f]++;
         records_landed++;
       end
@@ -396,6 +414,7 @@ module tb_cache_emitter #(
     if (!$value$plusargs("rate_max=%d", rate_max_tenths)) rate_max_tenths = 1000;
     if (!$value$plusargs("trace=%d", trace))           trace = 0;
     if (!$value$plusargs("latency=%d", latency))       latency = 27;
+    if (!$value$plusargs("inject=%s", inject))         inject = "none";
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = 0;
     void'($urandom(seed));
 
@@ -460,6 +479,8 @@ module tb_cache_emitter #(
 
     $display("RESULT mode=%s seed=%0d cycles=%0d landed=%0d sent=%0d", mode, seed, cycles,
              records_landed, records_sent);
+    if (window_cycles == 0 && (rate_min_tenths > 0 || rate_max_tenths < 1000))
+      fail("no cycles measured for the rate check");
     if (window_cycles > 0) begin
       int tenths;
       tenths = int'((window_sent * 1000) / window_cycles);
