@@ -1,0 +1,174 @@
+# ============================================================================
+# Makefile  Builds the csu block from RTL to GDS and hand-off views
+# ============================================================================
+# Every stage keeps a database in build/flow/STAGE and runs again only when
+# the content of its inputs or settings changes (inputs.sha), not their dates.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+export FLOW_DIR := build/flow
+HANDOFF_DIR     := build/handoff
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_SOURCES = $(filter %_pkg.sv,$(VERILOG_FILES)) $(filter-out %_pkg.sv,$(VERILOG_FILES))
+
+.PHONY: all ci signoff signoff-checks synth floorplan place cts route final views pictures units runs clean FORCE
+
+all: final views pictures
+ci: route
+signoff: all signoff-checks
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stamp,stamp file,input files,settings)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); printf '%s\n' $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# $(call timed,stage,commands): runs a stage and notes its wall time
+timed = @mkdir -p $(FLOW_DIR)/$(1); echo "== $(1)"; start=$$(date +%s); ( $(2) ); status=$$?; \
+        echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/$(1)/time.txt; \
+        cat $(FLOW_DIR)/$(1)/time.txt; exit $$status
+
+PYTHON_EXE ?= /opt/eda/bin/python
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+COMMON_SCRIPTS    = flow/lib.tcl $(SDC_FILE)
+SYNTH_SETTINGS    = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SLOW_LIBERTY) $(MACRO_LIBERTY) \
+                    '$(SYNTH_DONT_USE)' $(SYNTH_EFFORT) $(THREADS) "$$($(SYNTH_TOOL) --version)"
+FLOORPLAN_SETTINGS = $(NUM_LANES) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
+                    $(FACE_CHANNEL) $(BUFFER_CHANNEL) $(BUFFER_OFFSET_X) $(BUFFER_OFFSET_Y) \
+                    $(MIN_ROW_WIDTH) $(TAP_CELL) $(TAP_DISTANCE) $(SOUTH_PIN_LAYER) $(WEST_PIN_LAYER) \
+                    $(GRID_M5_PITCH) $(GRID_M6_PITCH) $(GRID_M7_PITCH) "$$($(LAYOUT_TOOL) -version)"
+PLACE_SETTINGS    = $(SCAN_CHAINS) $(SCAN_BUFFER) $(PLACE_DENSITY) $(PLACE_SEED) '$(DONT_USE_CELLS)' \
+                    $(SETUP_SLACK_MARGIN)
+CTS_SETTINGS      = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) \
+                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER)
+ROUTE_SETTINGS    = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENT) \
+                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
+FINAL_SETTINGS    = $(FILL_CELLS) $(CELL_GDS) $(GDS_ALLOW_EMPTY)
+
+synth:     $(FLOW_DIR)/synth/done
+floorplan: $(FLOW_DIR)/floorplan/done
+place:     $(FLOW_DIR)/place/done
+cts:       $(FLOW_DIR)/cts/done
+route:     $(FLOW_DIR)/route/done
+final:     $(FLOW_DIR)/final/done
+views:     $(FLOW_DIR)/views/done
+pictures:  $(FLOW_DIR)/pictures/done
+
+# Synthesis at SS
+$(FLOW_DIR)/synth/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_SOURCES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+
+$(FLOW_DIR)/synth/done: $(FLOW_DIR)/synth/inputs.sha
+	$(call timed,synth,$(call run_synthesis,$(FLOW_DIR)/synth,$(FLOW_DIR)/synth/synth.log))
+	@touch $@
+
+# Outline, macros, pins, taps, grid, scan swap; also the cell count by unit
+$(FLOW_DIR)/floorplan/inputs.sha: FORCE $(FLOW_DIR)/synth/done
+	$(call stamp,$@,$(FLOW_DIR)/synth/csu.v $(COMMON_SCRIPTS) flow/floorplan.tcl flow/macros.tcl \
+	    flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl flow/scan_swap.tcl flow/units.tcl \
+	    $(wildcard flow/outline.tcl),$(FLOORPLAN_SETTINGS))
+
+$(FLOW_DIR)/floorplan/done: $(FLOW_DIR)/floorplan/inputs.sha
+	$(call timed,floorplan,STAGE=floorplan $(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan/floorplan.log))
+	@touch $@
+
+# Global placement, scan stitch, timing-driven placement, legalisation
+$(FLOW_DIR)/place/inputs.sha: FORCE $(FLOW_DIR)/floorplan/done
+	$(call stamp,$@,$(FLOW_DIR)/floorplan/csu.odb $(COMMON_SCRIPTS) flow/place.tcl \
+	    flow/scan_stitch.tcl,$(PLACE_SETTINGS))
+
+$(FLOW_DIR)/place/done: $(FLOW_DIR)/place/inputs.sha
+	$(call timed,place,STAGE=place $(call run_layout,flow/place.tcl,$(FLOW_DIR)/place/place.log))
+	@touch $@
+
+# Clock trees, then repair at SS and FF with the port budgets behind the tree
+$(FLOW_DIR)/cts/inputs.sha: FORCE $(FLOW_DIR)/place/done
+	$(call stamp,$@,$(FLOW_DIR)/place/csu.odb $(COMMON_SCRIPTS) flow/cts.tcl,$(CTS_SETTINGS))
+
+$(FLOW_DIR)/cts/done: $(FLOW_DIR)/cts/inputs.sha
+	$(call timed,cts,STAGE=cts $(call run_layout,flow/cts.tcl,$(FLOW_DIR)/cts/cts.log))
+	@touch $@
+
+# Global and detailed routing
+$(FLOW_DIR)/route/inputs.sha: FORCE $(FLOW_DIR)/cts/done
+	$(call stamp,$@,$(FLOW_DIR)/cts/csu.odb $(COMMON_SCRIPTS) flow/route.tcl,$(ROUTE_SETTINGS))
+
+$(FLOW_DIR)/route/done: $(FLOW_DIR)/route/inputs.sha
+	$(call timed,route,STAGE=route $(call run_layout,flow/route.tcl,$(FLOW_DIR)/route/route.log))
+	@touch $@
+
+# Fill, netlist, parasitics, constraints and the merged GDS
+$(FLOW_DIR)/final/inputs.sha: FORCE $(FLOW_DIR)/route/done
+	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) flow/final.tcl flow/gds_merge.py \
+	    $(SHIFT_SDC_FILE),$(FINAL_SETTINGS))
+
+$(FLOW_DIR)/final/done: $(FLOW_DIR)/final/inputs.sha
+	$(call timed,final,STAGE=final $(call run_layout,flow/final.tcl,$(FLOW_DIR)/final/final.log) && \
+	    $(PYTHON_EXE) flow/gds_merge.py $(FLOW_DIR)/final/csu.def $(FLOW_DIR)/final/csu.gds \
+	    >> $(FLOW_DIR)/final/final.log 2>&1)
+	@touch $@
+
+# LEF and Liberty at SS and FF, one session a corner
+$(FLOW_DIR)/views/inputs.sha: FORCE $(FLOW_DIR)/final/done
+	$(call stamp,$@,$(FLOW_DIR)/final/csu.odb $(COMMON_SCRIPTS) flow/views.tcl,)
+
+$(FLOW_DIR)/views/done: $(FLOW_DIR)/views/inputs.sha
+	@mkdir -p $(FLOW_DIR)/views
+	@grep -v set_driving_cell $(SDC_FILE) > $(FLOW_DIR)/views/csu_views.sdc
+	$(call timed,views,STAGE=views VIEW_CORNER=ss $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views/views_ss.log) && \
+	    STAGE=views VIEW_CORNER=ff $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views/views_ff.log))
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(FLOW_DIR)/final/csu.gds $(FLOW_DIR)/final/csu.v $(FLOW_DIR)/final/csu.def \
+	    $(FLOW_DIR)/final/csu.spef $(FLOW_DIR)/final/csu.sdc $(FLOW_DIR)/views/csu.lef \
+	    $(FLOW_DIR)/views/csu_ss.lib $(FLOW_DIR)/views/csu_ff.lib $(HANDOFF_DIR)/
+	@touch $@
+
+# Pictures of the placed and routed layouts
+$(FLOW_DIR)/pictures/inputs.sha: FORCE $(FLOW_DIR)/final/done
+	$(call stamp,$@,$(FLOW_DIR)/place/csu.def $(FLOW_DIR)/route/csu.def flow/picture.tcl,)
+
+$(FLOW_DIR)/pictures/done: $(FLOW_DIR)/pictures/inputs.sha
+	$(call timed,pictures,for stage in place route; do \
+	    STAGE=pictures PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/pictures/$$stage.log 2>&1 || exit 1; done)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The sign-off scripts add their own steps in signoff/signoff.mk, as
+# prerequisites of signoff-checks or by setting SIGNOFF_COMMAND.
+SIGNOFF_COMMAND ?= signoff run signoff/csu.toml
+-include signoff/signoff.mk
+
+signoff-checks: all
+	$(SIGNOFF_COMMAND)
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+# Appends the figures of the stages on disk to runs/runs.csv.
+runs:
+	@tclsh flow/run_table.tcl $(FLOW_DIR) runs/runs.csv "$(RUN_NAME)"
+
+clean:
+	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)
+
+FORCE:

@@ -1,0 +1,123 @@
+# ============================================================================
+# config.mk  Flow settings of the csu block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME        = csu
+export DESIGN_TOP         = csu
+export PLATFORM           = asap7
+export NUM_LANES         ?= 2
+export DESIGN_PARAMETERS  = NUM_LANES=$(NUM_LANES)
+export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE           = constraints/csu_func.sdc
+export SHIFT_SDC_FILE     = constraints/csu_shift.sdc
+export THREADS           ?= 6
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+export FLOW_HOME         ?= /opt/orfs/flow
+export PLATFORM_DIR       = $(FLOW_HOME)/platforms/asap7
+export ASAP7_USE_VT       = RVT LVT
+export VT_TAGS            = R L
+
+LIBERTY_DIR               = $(PLATFORM_DIR)/lib/NLDM
+liberty_set               = $(foreach vt,$(ASAP7_USE_VT), \
+                              $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                              $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                              $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                              $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                              $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export SLOW_LIBERTY       = $(strip $(call liberty_set,SS))
+export FAST_LIBERTY       = $(strip $(call liberty_set,FF))
+export MACRO_LIBERTY      = $(LIBERTY_DIR)/fakeram7_64x256.lib $(LIBERTY_DIR)/fakeregfile_64x64.lib
+export TECH_LEF           = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEF           = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export MACRO_LEF          = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export CELL_GDS           = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export KLAYOUT_TECH       = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_ALLOW_EMPTY    = fake.*
+export RC_SCRIPT          = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
+export TRACKS_SCRIPT      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Weak cells, flops without a scan twin, latches and scan flops stay out of
+# synthesis and repair. Scan flops come in by the swap after the floorplan.
+export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* \
+                            DHLx* DLLx* SDF*
+export SYNTH_DONT_USE     = $(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilisation counts the macros; height over width is 1:2.
+export CORE_UTILIZATION   = 63
+export CORE_ASPECT_RATIO  = 0.5
+export CORE_MARGIN        = 1.08
+export MACRO_HALO         = 1.08
+export FACE_CHANNEL       = 15.12
+export BUFFER_CHANNEL     = 15.12
+export BUFFER_OFFSET_X    = 21.6
+export BUFFER_OFFSET_Y    = 10.8
+export MIN_ROW_WIDTH      = 14
+export TAP_CELL           = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE       = 25
+export SOUTH_PIN_LAYER    = M5
+export WEST_PIN_LAYER     = M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export GRID_M5_PITCH      = 5.4
+export GRID_M6_PITCH      = 5.4
+export GRID_M7_PITCH      = 10.8
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS        = 16
+export SCAN_BUFFER        = BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.70
+export PLACE_SEED         = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_ROOT_BUFFER    = BUFx24_ASAP7_75t_R
+export CTS_MAX_SKEW       = 25
+export CTS_WIRE_LAYER     = M5
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export HOLD_BUFFER        = BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export MIN_CLOCK_LAYER    = M4
+export ROUTE_ADJUSTMENT   = 0.25
+export FILL_CELLS         = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) \
+                              DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
+                              DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))

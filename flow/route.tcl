@@ -1,0 +1,38 @@
+# ============================================================================
+# route.tcl  Global and detailed routing
+# ============================================================================
+
+source flow/lib.tcl
+
+load_stage cts
+set_layer_parasitics
+set ::clock_tree_built 1
+load_constraints
+set_dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_report_file $stage_dir/congestion.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+check_antennas -report_file $stage_dir/antenna.rpt
+check_placement
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_stage [list drc_markers [drc_count $stage_dir/drc.rpt]]
+save_stage
