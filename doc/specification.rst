@@ -38,8 +38,12 @@ The block has one parameter.
 =============  =======  =======  =================================================
 Parameter      Default  Range    Meaning
 =============  =======  =======  =================================================
-``NUM_LANES``  2        1 to 3   setup lanes, each one face setup a cycle at peak
+``NUM_LANES``  1        1 to 3   setup lanes, each one face setup a cycle at peak
 =============  =======  =======  =================================================
+
+The first synthesis of the whole block gave 81,000 cells a lane and 52,500
+cells for the rest, so the block is built with one lane, the value in range
+nearest the planned 85,000 cells (section 9).
 
 2. Ports
 ========
