@@ -294,8 +294,16 @@ module csu_emitter #(
 
   always_ff @(posedge clk) out_data <= rec_ready ? cand_data : hold_data;
 
+  // A copy of out_valid drives the pin alone, to keep the port path short.
+  logic port_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) port_valid <= 1'b0;
+    else        port_valid <= rec_ready ? next_state[1].out_valid : next_state[0].out_valid;
+  end
+
   assign read        = state.read;
-  assign rec_valid   = state.out_valid;
+  assign rec_valid   = port_valid;
   assign rec_data    = out_data;
   assign record_sent = state.sent;
 

@@ -165,10 +165,15 @@ module csu_plane_cache #(
   // Reserved positions and credit
   // -------------------------------------------------------------------------
 
-  logic [6:0] reserved_next;
+  // The grant comes late from the dispatcher, so it only picks between two
+  // finished compares. The count without the grant can dip to -1 when a grant
+  // and a cull meet, hence the sign bit.
+  logic signed [7:0] reserved_held;
+  logic        [6:0] reserved_next;
 
-  assign reserved_next = reserved + 7'(grant) - 7'(cull) - 7'(do_read)
-                       - {1'b0, short_return} + {1'b0, padding};
+  assign reserved_held = $signed({1'b0, reserved}) - 8'(cull) - 8'(do_read)
+                       - 8'(short_return) + 8'(padding);
+  assign reserved_next = 7'(reserved_held + 8'(grant));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,7 +181,7 @@ module csu_plane_cache #(
       credit_q <= 1'b0;
     end else begin
       reserved <= reserved_next;
-      credit_q <= reserved_next < 7'd64;
+      credit_q <= grant ? reserved_held < 8'sd63 : reserved_held < 8'sd64;
     end
   end
 
