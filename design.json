@@ -2,17 +2,29 @@
   "top": "csu",
   "files": [
     "rtl/csu_classify_pkg.sv",
+    "rtl/csu_lane_pkg.sv",
+    "rtl/csu_area.sv",
+    "rtl/csu_area_to_fp.sv",
+    "rtl/csu_bbox.sv",
+    "rtl/csu_booth_rows.sv",
     "rtl/csu_classify.sv",
     "rtl/csu_clock_gate.sv",
     "rtl/csu_core_ctrl.sv",
+    "rtl/csu_csa_tree.sv",
     "rtl/csu_dispatch.sv",
     "rtl/csu_emitter.sv",
+    "rtl/csu_fix_to_fp.sv",
+    "rtl/csu_fp_add.sv",
+    "rtl/csu_fp_mul.sv",
+    "rtl/csu_lane.sv",
     "rtl/csu_plane_cache.sv",
+    "rtl/csu_recip.sv",
     "rtl/csu_regs.sv",
     "rtl/csu_reset_sync.sv",
     "rtl/csu_sram_sp64x256.sv",
     "rtl/csu_sram_tp64x64.sv",
     "rtl/csu_sync.sv",
+    "rtl/csu_tofix.sv",
     "rtl/csu_tri_buffer.sv",
     "rtl/csu.sv"
   ],
