@@ -49,20 +49,24 @@ module csu #(
   // ---------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic core_port_rst_n;
   logic reg_rst_n;
+  logic reg_port_rst_n;
 
   csu_reset_sync u_rst_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (core_rst_n)
+    .rst_sync_n  (core_rst_n),
+    .port_rst_n  (core_port_rst_n)
   );
 
   csu_reset_sync u_rst_reg_sync (
     .clk         (clk_reg),
     .rst_async_n (rst_reg_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (reg_rst_n)
+    .rst_sync_n  (reg_rst_n),
+    .port_rst_n  (reg_port_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -106,7 +110,7 @@ module csu #(
   );
 
   // No transfer completes on a port whose domain is in reset
-  assign reg_ack = reg_ack_q & reg_rst_n;
+  assign reg_ack = reg_ack_q & reg_port_rst_n;
 
   logic [31:0]          near_dist;
   logic [3:0]           face_exp;
@@ -184,7 +188,7 @@ module csu #(
     .empty           (buffer_empty)
   );
 
-  assign tri_ready = tri_ready_q & core_rst_n;
+  assign tri_ready = tri_ready_q & core_port_rst_n;
 
   // Classifier results, one bit a face
   logic [5:0] face_reach;
@@ -341,6 +345,6 @@ module csu #(
     .record_sent  (record_sent)
   );
 
-  assign rec_valid = rec_valid_q & core_rst_n;
+  assign rec_valid = rec_valid_q & core_port_rst_n;
 
 endmodule

@@ -243,20 +243,22 @@ module csu_core_ctrl #(
   // Flush and idle close
   // ---------------------------------------------------------------------------
 
+  // The idle timer counts down from IDLE_TIME, so the hit is a compare
+  // with a constant
   logic [15:0] idle_count;
   logic        idle_run;
   logic        idle_hit;
 
   assign idle_run = pipeline_empty & (|open_nonempty) & (idle_time != 16'd0);
-  assign idle_hit = idle_run & (idle_count + 16'd1 == idle_time);
+  assign idle_hit = idle_run & (idle_count == 16'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_count <= 16'd0;
-    end else if (tri_accepted | close | idle_hit) begin
-      idle_count <= 16'd0;
+    end else if (tri_accepted | close | idle_hit | cfg_apply) begin
+      idle_count <= cfg_apply ? hold_idle_time : idle_time;
     end else if (idle_run) begin
-      idle_count <= idle_count + 16'd1;
+      idle_count <= idle_count - 16'd1;
     end
   end
 

@@ -102,28 +102,35 @@ module csu_dispatch #(
   // List update
   // ---------------------------------------------------------------------------
 
-  // New triangle: reached faces packed in face order
+  // New triangle: reached faces packed in face order. The position of each
+  // face is kept as a thermometer code (at_least[f][k]: at least k reached
+  // faces lie before face f), which avoids adders on this path.
+  logic [6:0][6:0] at_least;
   logic [5:0]      load_valid;
   logic [5:0][2:0] load_face;
   logic [5:0]      load_clip;
 
   always_comb begin
-    int entry;
+    at_least[0] = 7'b0000001;
+    for (int face = 0; face < 6; face++) begin
+      at_least[face + 1][0] = 1'b1;
+      for (int count = 1; count < 7; count++) begin
+        at_least[face + 1][count] = at_least[face][count] | (at_least[face][count - 1] & in_reach[face]);
+      end
+    end
+  end
 
-    entry      = 0;
+  always_comb begin
     load_valid = '0;
     load_face  = '0;
     load_clip  = '0;
-    for (int face = 0; face < 6; face++) begin
-      if (in_reach[face]) begin
-        for (int index = 0; index < 6; index++) begin
-          if (entry == index) begin
-            load_valid[index] = 1'b1;
-            load_face[index]  = 3'(face);
-            load_clip[index]  = in_clip[face];
-          end
+    for (int entry = 0; entry < 6; entry++) begin
+      for (int face = 0; face < 6; face++) begin
+        if (in_reach[face] && at_least[face][entry] && !at_least[face][entry + 1]) begin
+          load_valid[entry] = 1'b1;
+          load_face[entry]  = load_face[entry] | 3'(face);
+          load_clip[entry]  = load_clip[entry] | in_clip[face];
         end
-        entry = entry + 1;
       end
     end
   end

@@ -39,15 +39,17 @@ module csu_tri_buffer
     in_data <= tri_data;
   end
 
+  // accepted is a copy of in_valid for the counters, away from the buffer's
+  // own heavy loads on in_valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      accepted <= 1'b0;
     end else begin
       in_valid <= tri_valid & tri_ready;
+      accepted <= tri_valid & tri_ready;
     end
   end
-
-  assign accepted = in_valid;
 
   // ---------------------------------------------------------------------------
   // Ready
@@ -57,11 +59,17 @@ module csu_tri_buffer
   // taken off one cycle late to keep the advance out of this path, which
   // only makes the count one high for a cycle.
   logic [6:0] occupancy;
+  logic [6:0] occupancy_held;
+  logic [6:0] occupancy_taken;
   logic       read;
   logic       read_q;
   logic       room_after_accept;
   logic       room_after_hold;
   logic       room_next;
+
+  // tri_valid only selects between counts prepared from registers
+  assign occupancy_held  = occupancy - 7'(read_q);
+  assign occupancy_taken = occupancy + 7'(!read_q);
 
   always_comb begin
     if (read_q) begin
@@ -81,7 +89,7 @@ module csu_tri_buffer
       read_q    <= 1'b0;
       tri_ready <= 1'b0;
     end else begin
-      occupancy <= occupancy + 7'(tri_valid & tri_ready) - 7'(read_q);
+      occupancy <= (tri_valid & tri_ready) ? occupancy_taken : occupancy_held;
       read_q    <= read;
       tri_ready <= accept_enable & room_next;
     end
@@ -99,12 +107,14 @@ module csu_tri_buffer
 
   assign read = advance & stored_any;
 
-  // The advance arrives late, so it only selects among precomputed values
-  logic [6:0] stored_after_read;
-  logic [6:0] stored_after_write;
+  // The stored count also takes its reads off a cycle late, so only the
+  // nonempty flag depends on this cycle's advance. The true count is
+  // stored - read_q.
+  logic more_than_one;
+  logic exactly_one;
 
-  assign stored_after_read  = stored - 7'd1;
-  assign stored_after_write = stored + 7'd1;
+  assign more_than_one = read_q ? (stored >= 7'd3) : (stored >= 7'd2);
+  assign exactly_one   = read_q ? (stored == 7'd2) : (stored == 7'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,12 +129,8 @@ module csu_tri_buffer
       if (read) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      if (in_valid & !read) begin
-        stored <= stored_after_write;
-      end else if (read & !in_valid) begin
-        stored <= stored_after_read;
-      end
-      stored_any <= in_valid | (stored >= 7'd2) | ((stored == 7'd1) & !read);
+      stored     <= stored + 7'(in_valid) - 7'(read_q);
+      stored_any <= in_valid | more_than_one | (exactly_one & !read);
     end
   end
 
