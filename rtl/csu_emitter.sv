@@ -21,6 +21,8 @@ module csu_emitter #(
   output logic                 record_sent
 );
 
+  // Record bits [511:483] are zero in both record formats and are not kept.
+  localparam int RECORD_BITS = 483;
   localparam int BATCH_SLOTS = 18;
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
   localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
@@ -223,18 +225,19 @@ module csu_emitter #(
 
   // Stage one picks the face within each group of three, stage two the group
   // as the record is written into its queue.
-  logic [1:0][1:0][511:0] group_data;
-  logic [1:0][511:0]      staged_data;
+  logic [1:0][1:0][RECORD_BITS-1:0] group_data;
+  logic [1:0][RECORD_BITS-1:0]      staged_data;
 
   for (genvar t = 0; t < 2; t++) begin : g_stream
     for (genvar g = 0; g < 2; g++) begin : g_group
       logic         group_clk;
-      logic [511:0] group_next;
+      logic [RECORD_BITS-1:0] group_next;
 
       always_comb begin
         group_next = '0;
         for (int k = 0; k < 3; k++)
-          group_next |= {512{state.face[t] == 3'(3 * g + k)}} & read_data[3 * g + k];
+          group_next |= {RECORD_BITS{state.face[t] == 3'(3 * g + k)}}
+                      & read_data[3 * g + k][RECORD_BITS-1:0];
       end
 
       csu_clock_gate u_group_gate (
@@ -244,7 +247,7 @@ module csu_emitter #(
         .gated_clk   (group_clk)
       );
 
-      logic [511:0] group_q;
+      logic [RECORD_BITS-1:0] group_q;
 
       always_ff @(posedge group_clk) group_q <= group_next;
 
@@ -258,7 +261,7 @@ module csu_emitter #(
   // Record queues
   // -------------------------------------------------------------------------
 
-  logic [1:0][QUEUE_DEPTH-1:0][511:0] queue;
+  logic [1:0][QUEUE_DEPTH-1:0][RECORD_BITS-1:0] queue;
 
   for (genvar t = 0; t < 2; t++) begin : g_queue
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
@@ -271,7 +274,7 @@ module csu_emitter #(
         .gated_clk   (entry_clk)
       );
 
-      logic [511:0] entry_q;
+      logic [RECORD_BITS-1:0] entry_q;
 
       always_ff @(posedge entry_clk) entry_q <= staged_data[t];
 
@@ -284,9 +287,9 @@ module csu_emitter #(
   // -------------------------------------------------------------------------
 
   // The port register runs on the free clock, so holding is a data mux.
-  logic [511:0] cand_data;
-  logic [511:0] hold_data;
-  logic [511:0] out_data;
+  logic [RECORD_BITS-1:0] cand_data;
+  logic [RECORD_BITS-1:0] hold_data;
+  logic [RECORD_BITS-1:0] out_data;
 
   assign cand_data = queue_empty ? staged_data[state.current]
                                  : queue[state.current][state.read_index[state.current]];
@@ -304,7 +307,7 @@ module csu_emitter #(
 
   assign read        = state.read;
   assign rec_valid   = port_valid;
-  assign rec_data    = out_data;
+  assign rec_data    = {(512 - RECORD_BITS)'(0), out_data};
   assign record_sent = state.sent;
 
   // -------------------------------------------------------------------------

@@ -29,8 +29,11 @@ module csu_plane_cache #(
   // State
   // -------------------------------------------------------------------------
 
-  logic         land_full;
-  logic [511:0] land_record_q;
+  // Record bits [511:483] are zero in both record formats and are not kept.
+  localparam int RECORD_BITS = 483;
+
+  logic                   land_full;
+  logic [RECORD_BITS-1:0] land_record_q;
 
   logic         write_area;
   logic [4:0]   write_offset;
@@ -89,7 +92,7 @@ module csu_plane_cache #(
     .ce_in       (access),
     .we_in       (do_write),
     .addr_in     (address),
-    .wd_in       (land_record_q[511:256]),
+    .wd_in       ({(512 - RECORD_BITS)'(0), land_record_q[RECORD_BITS-1:256]}),
     .rd_out      (read_b)
   );
 
@@ -206,9 +209,11 @@ module csu_plane_cache #(
     .gated_clk   (data_clk)
   );
 
-  always_ff @(posedge land_clk) land_record_q <= land_record;
+  logic [RECORD_BITS-1:0] read_record;
 
-  always_ff @(posedge data_clk) em_read_data <= {read_b, read_a};
+  always_ff @(posedge land_clk) land_record_q <= land_record[RECORD_BITS-1:0];
+
+  always_ff @(posedge data_clk) read_record <= {read_b[RECORD_BITS-257:0], read_a};
 
   // -------------------------------------------------------------------------
   // Outputs
@@ -218,6 +223,7 @@ module csu_plane_cache #(
   assign busy            = land_full;
   assign open_nonempty   = land_full | (write_offset != 5'd0);
   assign em_read_done    = read_done_q;
+  assign em_read_data    = {(512 - RECORD_BITS)'(0), read_record};
   assign em_batch_close  = batch_close_q;
   assign em_batch_length = batch_length_q;
 

@@ -195,6 +195,7 @@ module tb_cache_emitter #(
     for (int w = 0; w < 16; w++) record[32 * w +: 32] = $urandom;
     record[31:0]  = 32'(sequence_number);
     record[34:32] = 3'(face);
+    record[511:483] = '0;
     sequence_number++;
     return record;
   endfunction
