@@ -9,7 +9,7 @@
 export DESIGN_NAME        = csu
 export DESIGN_TOP         = csu
 export PLATFORM           = asap7
-export NUM_LANES         ?= 2
+export NUM_LANES         ?= 1
 export DESIGN_PARAMETERS  = NUM_LANES=$(NUM_LANES)
 export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE           = constraints/csu_func.sdc
@@ -61,8 +61,8 @@ export CORE_UTILIZATION   = 63
 export CORE_ASPECT_RATIO  = 0.5
 export CORE_MARGIN        = 1.08
 export MACRO_HALO         = 1.08
-export FACE_CHANNEL       = 15.12
-export BUFFER_CHANNEL     = 15.12
+export FACE_CHANNEL       = 16.416
+export BUFFER_CHANNEL     = 16.416
 export BUFFER_OFFSET_X    = 21.6
 export BUFFER_OFFSET_Y    = 10.8
 export MIN_ROW_WIDTH      = 14
@@ -97,8 +97,8 @@ export PLACE_SEED         = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_BUFFERS        = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-export CTS_ROOT_BUFFER    = BUFx24_ASAP7_75t_R
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER    = BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW       = 25
 export CTS_WIRE_LAYER     = M5
 
