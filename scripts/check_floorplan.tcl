@@ -192,15 +192,15 @@ foreach macro $macros {
     fault "macro $name ([$macro getOrient]) has no logic in front of its pin edge ($edge)"
   }
 
-  # halo, and every side strip narrower than a channel
+  # The halo, and beside the macro every stretch of row shorter than a
+  # channel, since such rows get no taps. Rows run east-west, so only the
+  # west and east gaps cut them short.
   lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]] "$name halo"
-  foreach side {west east south north} {
+  foreach side {west east} {
     switch $side {
       west  { set gap [expr {[$box xMin] - [$core xMin]}] }
       east  { set gap [expr {[$core xMax] - [$box xMax]}] }
-      south { set gap [expr {[$box yMin] - [$core yMin]}] }
-      north { set gap [expr {[$core yMax] - [$box yMax]}] }
     }
     foreach other $macros {
       if {$other ne $macro} {
