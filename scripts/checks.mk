@@ -138,7 +138,7 @@ check-reset-x: $(CELL_MODELS)
 # Each load is the sign-off's power check on its own bench run.
 check-power:
 	@for load in $(CHECK_LOADS); do \
-	  signoff run signoff/csu.toml --only power -D load=test=$$load -j $(CHECK_THREADS) \
+	  signoff run signoff/csu.toml --only power -D load=$$load -j $(CHECK_THREADS) \
 	    --out build/signoff_power_$$load > build/signoff_power_$$load.log 2>&1; \
 	  tail -1 build/signoff_power_$$load.log; \
 	done

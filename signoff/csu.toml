@@ -5,10 +5,11 @@
 include = "signoff/csu.limits.toml"
 design  = "design.json"
 
-# CI points stage at the routed database, and the power runs name a load
+# CI points stage at the routed database; load names the bench run whose
+# activity gives power (workload, idle or halfrate)
 [vars]
 stage = "final"
-load  = "test=workload"
+load  = "workload"
 
 [files]
 synth = "build/flow/synth/csu.v"
@@ -53,5 +54,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # ---------------------------------------------------------------------------
 
+# The bench prints each load's window as FIGURE LOAD_from_ns and LOAD_to_ns.
 [power]
-workload = "$load"
+workload = "test=$load"
+from_ns  = "${load}_from_ns"
+to_ns    = "${load}_to_ns"
