@@ -172,3 +172,5 @@ clean:
 	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)
 
 FORCE:
+
+-include scripts/ci.mk
