@@ -130,7 +130,22 @@ module csu_core_ctrl #(
   logic       req_dropped;
   logic       configured;
 
-  assign cfg_copy  = (cfg_state == CFG_IDLE) & cfg_req_sync;
+  // A request already high when the core leaves reset belongs to a
+  // handshake from before the reset. It stays stale until it falls, and the
+  // register domain drops it when it sees cfg_want rise. The flag follows
+  // the request during reset, so it is the one control register here whose
+  // reset value is not a constant.
+  logic req_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_stale <= cfg_req_sync;
+    end else begin
+      req_stale <= req_stale & cfg_req_sync;
+    end
+  end
+
+  assign cfg_copy  = (cfg_state == CFG_IDLE) & cfg_req_sync & !req_stale;
   assign cfg_apply = (cfg_state == CFG_HOLD) & !accept_enable
                    & (&input_closed) & pipeline_empty;
 
@@ -146,7 +161,7 @@ module csu_core_ctrl #(
     end else begin
       case (cfg_state)
         CFG_IDLE: begin
-          if (cfg_req_sync) begin
+          if (cfg_copy) begin
             cfg_state   <= CFG_HOLD;
             req_dropped <= 1'b0;
           end
@@ -174,7 +189,14 @@ module csu_core_ctrl #(
     end
   end
 
-  assign cfg_want = !configured;
+  // The request for a configuration starts when the reset ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_want <= 1'b0;
+    end else begin
+      cfg_want <= !configured;
+    end
+  end
 
   // Holding register
   logic        hold_clk;

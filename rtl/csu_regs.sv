@@ -180,6 +180,8 @@ module csu_regs (
   } send_state_t;
 
   send_state_t send_state;
+  logic        want_seen;
+  logic        want_rise;
   logic        dirty;
   logic        pending;
   logic        flush_rewritten;
@@ -191,6 +193,18 @@ module csu_regs (
   // core that has lost its configuration asks for it through cfg_want
   assign take    = (send_state == SEND_IDLE) & (dirty | cfg_want_sync) & !cfg_ack_sync;
   assign applied = (send_state == SEND_WAIT) & cfg_ack_sync;
+
+  // A core that comes out of reset ignores the request it finds high, so a
+  // request still waiting when cfg_want rises is dropped and sent again
+  always_ff @(posedge clk_reg) begin
+    if (!rst_n) begin
+      want_seen <= 1'b1;
+    end else begin
+      want_seen <= cfg_want_sync;
+    end
+  end
+
+  assign want_rise = cfg_want_sync & !want_seen;
 
   always_ff @(posedge clk_reg) begin
     if (!rst_n) begin
@@ -208,7 +222,7 @@ module csu_regs (
           cfg_req    <= 1'b1;
         end
         SEND_WAIT: begin
-          if (cfg_ack_sync) begin
+          if (cfg_ack_sync | want_rise) begin
             send_state <= SEND_DONE;
             cfg_req    <= 1'b0;
           end
@@ -231,7 +245,7 @@ module csu_regs (
       ctrl_flush      <= 1'b0;
       flush_rewritten <= 1'b0;
     end else begin
-      if (write_config) begin
+      if (write_config | ((send_state == SEND_WAIT) & !cfg_ack_sync & want_rise)) begin
         dirty <= 1'b1;
       end else if (take) begin
         dirty <= 1'b0;
