@@ -41,6 +41,29 @@ name  = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset is asserted and released through a two-stage synchroniser of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_req", "u_regs.cnt_ack", "u_core_ctrl.cfg_ack", "u_core_ctrl.cnt_req",
+          "u_core_ctrl.configured"]
+to     = ["*sync_stage1"]
+reason = "request, acknowledge and configuration-wanted levels of the two four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_enable", "u_regs.cfg_flush", "u_regs.cfg_near", "u_regs.cfg_face_exp",
+          "u_regs.cfg_idle_time", "u_core_ctrl.cnt_value"]
+reason = "snapshots held while their request is up, copied only after the synchronised request"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
