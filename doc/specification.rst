@@ -351,7 +351,7 @@ four subtractions in FP32 and two 24x24 signed integer products for the area.
 4.5 Lane latency
 ----------------
 
-``CSU_LANE_LATENCY`` is L = 27 cycles from the grant to the record's arrival at
+``CSU_LANE_LATENCY`` is L = 29 cycles from the grant to the record's arrival at
 its face. It is a constant of the RTL and does not change with
 ``NUM_LANES``.
 

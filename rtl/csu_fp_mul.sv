@@ -11,7 +11,7 @@ module csu_fp_mul (
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 0: classes, exponent sum, partial products
+  // Stage 0: classes, exponent sum, Booth rows reduced to four
   // ---------------------------------------------------------------------------
 
   logic a_zero, a_inf, a_nan, b_zero, b_inf, b_nan;
@@ -24,67 +24,100 @@ module csu_fp_mul (
   assign b_nan  = (b[30:23] == 8'hFF) && (b[22:0] != 23'd0);
 
   // The hidden bit is always set: a zero operand is taken care of by its flag.
-  logic [23:0] mant_a, mant_b;
+  logic [24:0] mant_a [1];
+  logic [38:0] digits_b [1];
+  logic [47:0] booth [14];
+  logic [47:0] partial [4];
 
-  assign mant_a = {1'b1, a[22:0]};
-  assign mant_b = {1'b1, b[22:0]};
+  assign mant_a[0] = {2'b01, a[22:0]};
+  assign digits_b[0] = csu_lane_pkg::booth_digits({2'b01, b[22:0]});
+
+  csu_booth_rows #(.TERMS (1)) u_rows (
+    .a (mant_a), .digits (digits_b), .negate (1'b0), .rows (booth)
+  );
+
+  csu_csa_tree #(.IN_ROWS (14), .LEVELS (4), .OUT_ROWS (4)) u_tree_0 (
+    .rows_in (booth), .rows_out (partial)
+  );
 
   logic              sign_0, nan_0, inf_0, zero_0;
   logic signed [9:0] exp_0;
-  logic [29:0]       chunk_0 [4];
+  logic [47:0]       partial_0 [4];
 
   always_ff @(posedge stage_clk[0]) begin
-    sign_0 <= a[31] ^ b[31];
-    nan_0  <= a_nan | b_nan | (a_inf & b_zero) | (b_inf & a_zero);
-    inf_0  <= a_inf | b_inf;
-    zero_0 <= a_zero | b_zero;
-    exp_0  <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd254;
-    for (int k = 0; k < 4; k++) chunk_0[k] <= mant_a * mant_b[6*k +: 6];
+    sign_0    <= a[31] ^ b[31];
+    nan_0     <= a_nan | b_nan | (a_inf & b_zero) | (b_inf & a_zero);
+    inf_0     <= a_inf | b_inf;
+    zero_0    <= a_zero | b_zero;
+    exp_0     <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd254;
+    partial_0 <= partial;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1: product
+  // Stage 1: two rows, low half added, round and sticky bits below it
   // ---------------------------------------------------------------------------
 
-  logic              sign_1, nan_1, inf_1, zero_1;
+  logic [47:0] pair [2];
+  logic [24:0] low_sum;
+  logic        low_zero;
+
+  csu_csa_tree #(.IN_ROWS (4), .LEVELS (2), .OUT_ROWS (2)) u_tree_1 (
+    .rows_in (partial_0), .rows_out (pair)
+  );
+
+  // Bits [21:0] of the product are zero exactly when the two rows' low bits
+  // add to zero, which is found without the carry chain.
+  assign low_sum  = {1'b0, pair[0][23:0]} + {1'b0, pair[1][23:0]};
+  assign low_zero = ((pair[0][21:0] ^ pair[1][21:0]) == {pair[0][20:0] | pair[1][20:0], 1'b0});
+
+  logic              sign_1, nan_1, inf_1, zero_1, carry_1, sticky_1;
   logic signed [9:0] exp_1;
-  logic [47:0]       product_1;
+  logic [1:0]        round_1;
+  logic [23:0]       high_sum_1, high_carry_1;
 
   always_ff @(posedge stage_clk[1]) begin
-    sign_1    <= sign_0;
-    nan_1     <= nan_0;
-    inf_1     <= inf_0;
-    zero_1    <= zero_0;
-    exp_1     <= exp_0;
-    product_1 <= {18'd0, chunk_0[0]} + {12'd0, chunk_0[1], 6'd0}
-               + {6'd0, chunk_0[2], 12'd0} + {chunk_0[3], 18'd0};
+    sign_1       <= sign_0;
+    nan_1        <= nan_0;
+    inf_1        <= inf_0;
+    zero_1       <= zero_0;
+    exp_1        <= exp_0;
+    high_sum_1   <= pair[0][47:24];
+    high_carry_1 <= pair[1][47:24];
+    carry_1      <= low_sum[24];
+    round_1      <= low_sum[23:22];
+    sticky_1     <= ~low_zero;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: normalise, round, pack
+  // Stage 2: high half and its increment side by side, round, pack
   // ---------------------------------------------------------------------------
 
-  logic              top, round_bit, sticky, increment;
-  logic [23:0]       kept;
-  logic [24:0]       rounded;
+  logic [24:0]       high, high_next, rounded;
+  logic              top, increment;
   logic signed [9:0] exponent;
   logic [31:0]       result;
 
   always_comb begin
-    top       = product_1[47];
-    kept      = top ? product_1[47:24] : product_1[46:23];
-    round_bit = top ? product_1[23] : product_1[22];
-    sticky    = (|product_1[21:0]) | (top & product_1[22]);
-    increment = round_bit & (sticky | kept[0]);
-    rounded   = {1'b0, kept} + 25'(increment);
-    exponent  = exp_1 + 10'(top) + 10'(rounded[24]);
+    high      = {1'b0, high_sum_1} + {1'b0, high_carry_1} + 25'(carry_1);
+    high_next = {1'b0, high_sum_1} + {1'b0, high_carry_1} + 25'(carry_1) + 25'd1;
+    top       = high[23];
+    if (top) begin
+      increment = round_1[1] & (round_1[0] | sticky_1 | high[0]);
+      rounded   = increment ? high_next : high;
+    end else begin
+      increment = round_1[0] & (sticky_1 | round_1[1]);
+      if (!increment)       rounded = {high[23:0], round_1[1]};
+      else if (round_1[1])  rounded = {high_next[23:0], 1'b0};
+      else                  rounded = {high[23:0], 1'b1};
+    end
+    exponent = exp_1 + 10'(top) + 10'(rounded[24]);
 
-    if (nan_1)                    result = 32'h7FC0_0000;
-    else if (inf_1)               result = {sign_1, 8'hFF, 23'd0};
-    else if (zero_1)              result = {sign_1, 31'd0};
+    if (nan_1)                     result = 32'h7FC0_0000;
+    else if (inf_1)                result = {sign_1, 8'hFF, 23'd0};
+    else if (zero_1)               result = {sign_1, 31'd0};
     else if (exponent < -10'sd126) result = {sign_1, 31'd0};
     else if (exponent > 10'sd127)  result = {sign_1, 8'hFF, 23'd0};
-    else                          result = {sign_1, 8'(exponent + 10'sd127), rounded[22:0]};
+    else                           result = {sign_1, 8'(exponent + 10'sd127), rounded[22:0]};
   end
 
   always_ff @(posedge stage_clk[2]) begin

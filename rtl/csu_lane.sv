@@ -24,12 +24,33 @@ module csu_lane
 
   localparam int L = CSU_LANE_LATENCY;
 
-  // Stage numbers, counted from the input register at stage 0
-  localparam int W_READY    = 5;    // 1/d
-  localparam int FRAME_SWAP = 10;   // X and Y replace u and v in the carry
-  localparam int BOX_SWAP   = 12;   // bounding box into the carry
-  localparam int CULL_STAGE = 13;   // area known
-  localparam int WD_READY   = 23;   // wdx, wdy
+  // Unit latencies
+  localparam int RECIP = 6;
+  localparam int MUL   = 3;
+  localparam int ADD   = 4;
+  localparam int AREA  = 3;
+
+  // Stage at whose register each result is held, the input register being 0
+  localparam int W_STAGE     = RECIP;                  // w = 1/d
+  localparam int FIX_STAGE   = W_STAGE + MUL + 1;      // X and Y
+  localparam int DELTA_STAGE = FIX_STAGE + 1;          // dX, dY
+  localparam int BOX_STAGE   = FIX_STAGE + 2;          // bounding box
+  localparam int STEP_STAGE  = DELTA_STAGE + 1;        // fx, fy
+  localparam int GAP_STAGE   = W_STAGE + ADD;          // g1, g2
+  localparam int CULL_STAGE  = DELTA_STAGE + AREA;     // area
+  localparam int R_STAGE     = CULL_STAGE + 2 + RECIP; // 1/area
+  localparam int CROSS_STAGE = STEP_STAGE + MUL;       // g * f
+  localparam int NUM_STAGE   = CROSS_STAGE + ADD;      // wdx, wdy numerators
+  localparam int WD_STAGE    = R_STAGE + MUL;          // wdx, wdy
+
+  // Carry swaps
+  localparam int W0_SWAP  = W_STAGE + 1;
+  localparam int XY_SWAP  = FIX_STAGE + 1;
+  localparam int BOX_SWAP = BOX_STAGE + 1;
+
+  if (WD_STAGE + MUL != L - 1) begin : g_latency_check
+    $error("CSU_LANE_LATENCY must be %0d", WD_STAGE + MUL + 1);
+  end
 
   // ---------------------------------------------------------------------------
   // Valid bits and clock gates
@@ -90,13 +111,25 @@ module csu_lane
   logic [1:0]   mode_q [CULL_STAGE+1];
   logic         negative_q [CULL_STAGE+1:L-1];
   logic [287:0] raw_0;
+  logic [2:0]   face_seed_q [3];
+
+  // The configuration is static while the lane holds work, so it is sampled
+  // with every grant and read from these registers at any stage. Each user
+  // has its own copy to keep the fan-out off the multiplier and shifter paths.
+  logic [31:0] near_q [3];
+  logic [7:0]  fix_base_q [6];
+  logic [15:0] half_q;
 
   always_ff @(posedge ctrl_clk[0]) begin
-    face_q[0] <= face;
-    clip_q[0] <= clip;
-    prim_q[0] <= prim_id;
-    mode_q[0] <= cull_mode;
-    raw_0     <= vertices;
+    for (int i = 0; i < 3; i++) near_q[i] <= near_dist;
+    for (int i = 0; i < 6; i++) fix_base_q[i] <= 8'd143 - {4'd0, face_exp};
+    half_q     <= 16'd1 << (face_exp - 4'd1);
+    face_q[0]  <= face;
+    for (int i = 0; i < 3; i++) face_seed_q[i] <= face;
+    clip_q[0]  <= clip;
+    prim_q[0]  <= prim_id;
+    mode_q[0]  <= cull_mode;
+    raw_0      <= vertices;
   end
 
   // ---------------------------------------------------------------------------
@@ -108,6 +141,7 @@ module csu_lane
   endfunction
 
   logic [287:0] frame;
+  logic [7:0]   seed_index [3];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -125,6 +159,14 @@ module csu_lane
         3'd4:    frame[96*i +: 96] = {pz, ny, px};
         3'd5:    frame[96*i +: 96] = {nz, ny, nx};
         default: frame[96*i +: 96] = {px, ny, nz};
+      endcase
+
+      // The seed table is indexed from the raw d fraction by its own face
+      // copy, ahead of the denormal flush, which only matters for zero.
+      case (face_seed_q[i])
+        3'd0, 3'd1: seed_index[i] = raw_0[96*i + 22      -: 8];
+        3'd2, 3'd3: seed_index[i] = raw_0[96*i + 32 + 22 -: 8];
+        default:    seed_index[i] = raw_0[96*i + 64 + 22 -: 8];
       endcase
     end
   end
@@ -153,9 +195,9 @@ module csu_lane
       prim_q[s] <= prim_q[s-1];
       if (s == 1)
         carry[s] <= frame;
-      else if (s == W_READY + 1 && !clip_q[s-1])
+      else if (s == W0_SWAP && !clip_q[s-1])
         carry[s] <= {w[0], carry[s-1][255:0]};
-      else if (s == FRAME_SWAP && !clip_q[s-1])
+      else if (s == XY_SWAP && !clip_q[s-1])
         carry[s] <= {carry[s-1][287:144], fix_y[2], fix_x[2], fix_y[1], fix_x[1],
                      fix_y[0], fix_x[0]};
       else if (s == BOX_SWAP && !clip_q[s-1])
@@ -175,35 +217,35 @@ module csu_lane
   // 1/d and the face pixel coordinates
   // ---------------------------------------------------------------------------
 
-  logic [31:0] frame_u [3];
-  logic [31:0] frame_v [3];
   logic [31:0] product_x [3];
   logic [31:0] product_y [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_vertex
-    assign frame_u[i] = carry[W_READY][96*i      +: 32];
-    assign frame_v[i] = carry[W_READY][96*i + 32 +: 32];
-
     csu_recip u_recip (
-      .stage_clk (setup_clk[5:1]),
+      .stage_clk (setup_clk[W_STAGE:1]),
       .a         (frame[96*i + 64 +: 32]),
+      .seed_index (seed_index[i]),
       .y         (w[i])
     );
 
     csu_fp_mul u_mul_x (
-      .stage_clk (setup_clk[8:6]), .a (frame_u[i]), .b (w[i]), .clear (1'b0), .y (product_x[i])
+      .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
+      .a (carry[W_STAGE][96*i +: 32]), .b (w[i]), .clear (1'b0), .y (product_x[i])
     );
 
     csu_fp_mul u_mul_y (
-      .stage_clk (setup_clk[8:6]), .a (frame_v[i]), .b (w[i]), .clear (1'b0), .y (product_y[i])
+      .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
+      .a (carry[W_STAGE][96*i + 32 +: 32]), .b (w[i]), .clear (1'b0), .y (product_y[i])
     );
 
     csu_tofix u_fix_x (
-      .clk (setup_clk[9]), .a (product_x[i]), .face_exp (face_exp), .x (fix_x[i])
+      .clk (setup_clk[FIX_STAGE]), .a (product_x[i]), .fix_base (fix_base_q[2*i]),
+      .x (fix_x[i])
     );
 
     csu_tofix u_fix_y (
-      .clk (setup_clk[9]), .a (product_y[i]), .face_exp (face_exp), .x (fix_y[i])
+      .clk (setup_clk[FIX_STAGE]), .a (product_y[i]), .fix_base (fix_base_q[2*i + 1]),
+      .x (fix_y[i])
     );
   end
 
@@ -211,28 +253,30 @@ module csu_lane
   // Edge vectors and bounding box
   // ---------------------------------------------------------------------------
 
-  logic signed [23:0] delta_10 [4];    // dX1, dY1, dX2, dY2
-  logic [22:0]        magnitude_10 [4];
-  logic [3:0]         sign_10;
+  logic signed [23:0] delta_x [2];     // dX1, dX2
+  logic [38:0]        digits_y [2];    // Booth digits of dY1, dY2
+  logic [22:0]        magnitude [4];   // dX1, dY1, dX2, dY2
+  logic [3:0]         delta_sign;
 
-  always_ff @(posedge setup_clk[10]) begin
+  always_ff @(posedge setup_clk[DELTA_STAGE]) begin
     for (int k = 0; k < 4; k++) begin
       logic [23:0] minuend, subtrahend, forward, backward;
       minuend    = (k % 2 == 0) ? fix_x[1 + k / 2] : fix_y[1 + k / 2];
       subtrahend = (k % 2 == 0) ? fix_x[0] : fix_y[0];
       forward    = minuend - subtrahend;
       backward   = subtrahend - minuend;
-      delta_10[k]     <= forward;
-      magnitude_10[k] <= forward[23] ? backward[22:0] : forward[22:0];
-      sign_10[k]      <= forward[23];
+      if (k % 2 == 0) delta_x[k / 2]  <= forward;
+      else            digits_y[k / 2] <= csu_lane_pkg::booth_digits(25'($signed(forward)));
+      magnitude[k]  <= forward[23] ? backward[22:0] : forward[22:0];
+      delta_sign[k] <= forward[23];
     end
   end
 
   csu_bbox u_bbox (
-    .stage_clk (setup_clk[11:10]),
+    .stage_clk (setup_clk[BOX_STAGE:BOX_STAGE-1]),
     .x         (fix_x),
     .y         (fix_y),
-    .face_exp  (face_exp),
+    .half      (half_q),
     .box       (box)
   );
 
@@ -245,11 +289,11 @@ module csu_lane
   logic               cull_area;
 
   csu_area u_area (
-    .stage_clk (setup_clk[13:11]),
-    .dx1       (delta_10[0]),
-    .dy1       (delta_10[1]),
-    .dx2       (delta_10[2]),
-    .dy2       (delta_10[3]),
+    .stage_clk (setup_clk[CULL_STAGE:DELTA_STAGE+1]),
+    .dx1        (delta_x[0]),
+    .dy1_digits (digits_y[0]),
+    .dx2        (delta_x[1]),
+    .dy2_digits (digits_y[1]),
     .area      (area),
     .negated   (negated),
     .zero      (area_zero)
@@ -289,15 +333,16 @@ module csu_lane
   logic [31:0] reciprocal;
 
   csu_area_to_fp u_area_fp (
-    .stage_clk (setup_clk[15:14]),
+    .stage_clk (setup_clk[CULL_STAGE+2:CULL_STAGE+1]),
     .area      (area),
     .negated   (negated),
     .y         (area_fp)
   );
 
   csu_recip u_recip_area (
-    .stage_clk (setup_clk[20:16]),
+    .stage_clk (setup_clk[R_STAGE:CULL_STAGE+3]),
     .a         (area_fp),
+    .seed_index (area_fp[22:15]),
     .y         (reciprocal)
   );
 
@@ -305,63 +350,56 @@ module csu_lane
   // 1/w gradients
   // ---------------------------------------------------------------------------
 
-  logic [31:0] step_x [4];     // fx1, fy1, fx2, fy2
-  logic [31:0] gap [2];        // g1, g2
-  logic [31:0] gap_10 [2];
-  logic [31:0] gap_11 [2];
+  logic [31:0] step [4];                                  // fx1, fy1, fx2, fy2
+  logic [31:0] gap [GAP_STAGE:STEP_STAGE][2];             // g1, g2
+  logic [31:0] crossed [4];                               // g1 fy2, g2 fy1, g2 fx1, g1 fx2
+  logic [31:0] numerator [NUM_STAGE:R_STAGE][2];
+  logic [31:0] slope [WD_STAGE:L-1][2];                   // wdx, wdy
 
   for (genvar k = 0; k < 4; k++) begin : g_step
     csu_fix_to_fp u_step (
-      .clk (setup_clk[11]), .sign (sign_10[k]), .magnitude (magnitude_10[k]), .y (step_x[k])
+      .clk (setup_clk[STEP_STAGE]), .sign (delta_sign[k]), .magnitude (magnitude[k]),
+      .y (step[k])
     );
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_gap
     csu_fp_add u_gap (
-      .stage_clk (setup_clk[9:6]),
+      .stage_clk (setup_clk[GAP_STAGE:W_STAGE+1]),
       .a         (w[k + 1]),
       .b         (w[0] ^ 32'h8000_0000),
-      .y         (gap[k])
+      .y         (gap[GAP_STAGE][k])
     );
 
-    always_ff @(posedge setup_clk[10]) gap_10[k] <= gap[k];
-    always_ff @(posedge setup_clk[11]) gap_11[k] <= gap_10[k];
+    for (genvar s = GAP_STAGE + 1; s <= STEP_STAGE; s++) begin : g_delay
+      always_ff @(posedge setup_clk[s]) gap[s][k] <= gap[s-1][k];
+    end
   end
 
-  // g1 * fy2, g2 * fy1, g2 * fx1, g1 * fx2
-  logic [31:0] crossed [4];
-  logic [31:0] numerator [2];
-  logic [31:0] numerator_19 [2];
-  logic [31:0] numerator_20 [2];
-  logic [31:0] slope [2];      // wdx, wdy
-
-  csu_fp_mul u_cross_0 (
-    .stage_clk (setup_clk[14:12]), .a (gap_11[0]), .b (step_x[3]), .clear (1'b0), .y (crossed[0])
-  );
-  csu_fp_mul u_cross_1 (
-    .stage_clk (setup_clk[14:12]), .a (gap_11[1]), .b (step_x[1]), .clear (1'b0), .y (crossed[1])
-  );
-  csu_fp_mul u_cross_2 (
-    .stage_clk (setup_clk[14:12]), .a (gap_11[1]), .b (step_x[0]), .clear (1'b0), .y (crossed[2])
-  );
-  csu_fp_mul u_cross_3 (
-    .stage_clk (setup_clk[14:12]), .a (gap_11[0]), .b (step_x[2]), .clear (1'b0), .y (crossed[3])
-  );
+  for (genvar k = 0; k < 4; k++) begin : g_cross
+    localparam int FIRST = (k == 0 || k == 3) ? 0 : 1;
+    localparam int OTHER = (k == 0) ? 3 : (k == 1) ? 1 : (k == 2) ? 0 : 2;
+    csu_fp_mul u_cross (
+      .stage_clk (setup_clk[CROSS_STAGE:STEP_STAGE+1]),
+      .a (gap[STEP_STAGE][FIRST]), .b (step[OTHER]), .clear (1'b0), .y (crossed[k])
+    );
+  end
 
   for (genvar k = 0; k < 2; k++) begin : g_slope
     csu_fp_add u_numerator (
-      .stage_clk (setup_clk[18:15]),
+      .stage_clk (setup_clk[NUM_STAGE:CROSS_STAGE+1]),
       .a         (crossed[2*k]),
       .b         (crossed[2*k + 1] ^ 32'h8000_0000),
-      .y         (numerator[k])
+      .y         (numerator[NUM_STAGE][k])
     );
 
-    always_ff @(posedge setup_clk[19]) numerator_19[k] <= numerator[k];
-    always_ff @(posedge setup_clk[20]) numerator_20[k] <= numerator_19[k];
+    for (genvar s = NUM_STAGE + 1; s <= R_STAGE; s++) begin : g_delay
+      always_ff @(posedge setup_clk[s]) numerator[s][k] <= numerator[s-1][k];
+    end
 
     csu_fp_mul u_slope (
-      .stage_clk (setup_clk[23:21]), .a (numerator_20[k]), .b (reciprocal), .clear (1'b0),
-      .y (slope[k])
+      .stage_clk (setup_clk[WD_STAGE:R_STAGE+1]),
+      .a (numerator[R_STAGE][k]), .b (reciprocal), .clear (1'b0), .y (slope[WD_STAGE][k])
     );
   end
 
@@ -370,30 +408,29 @@ module csu_lane
   // ---------------------------------------------------------------------------
 
   logic [31:0] depth [3];      // z0, zdx, zdy
-  logic [31:0] slope_24 [2];
-  logic [31:0] slope_25 [2];
-  logic [31:0] slope_26 [2];
 
   csu_fp_mul u_depth_0 (
-    .stage_clk ({carry_clk[L-1], setup_clk[L-2:L-3]}),
-    .a         (near_dist),
-    .b         (carry[WD_READY][287:256]),
+    .stage_clk ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
+    .a         (near_q[0]),
+    .b         (carry[WD_STAGE][287:256]),
     .clear     (clip_q[L-2]),
     .y         (depth[0])
   );
 
   for (genvar k = 0; k < 2; k++) begin : g_depth
     csu_fp_mul u_depth (
-      .stage_clk ({carry_clk[L-1], setup_clk[L-2:L-3]}),
-      .a         (near_dist),
-      .b         (slope[k]),
+      .stage_clk ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
+      .a         (near_q[k + 1]),
+      .b         (slope[WD_STAGE][k]),
       .clear     (clip_q[L-2]),
       .y         (depth[k + 1])
     );
 
-    always_ff @(posedge setup_clk[L-3]) slope_24[k] <= slope[k];
-    always_ff @(posedge setup_clk[L-2]) slope_25[k] <= slope_24[k];
-    always_ff @(posedge carry_clk[L-1]) slope_26[k] <= clip_q[L-2] ? 32'd0 : slope_25[k];
+    for (genvar s = WD_STAGE + 1; s < L - 1; s++) begin : g_delay
+      always_ff @(posedge setup_clk[s]) slope[s][k] <= slope[s-1][k];
+    end
+
+    always_ff @(posedge carry_clk[L-1]) slope[L-1][k] <= clip_q[L-2] ? 32'd0 : slope[L-2][k];
   end
 
   // ---------------------------------------------------------------------------
@@ -429,7 +466,7 @@ module csu_lane
 
   assign out_face   = face_q[L-1];
   assign out_record = {29'd0, negative_q[L-1], clip_q[L-1], face_q[L-1], prim_q[L-1],
-                       depth[2], depth[1], depth[0], slope_26[1], slope_26[0],
+                       depth[2], depth[1], depth[0], slope[L-1][1], slope[L-1][0],
                        carry[L-1]};
 
 endmodule

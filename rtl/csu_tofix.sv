@@ -5,7 +5,7 @@
 module csu_tofix (
   input  logic        clk,
   input  logic [31:0] a,
-  input  logic [3:0]  face_exp,
+  input  logic [7:0]  fix_base,     // 143 - F
   output logic [23:0] x
 );
 
@@ -16,13 +16,12 @@ module csu_tofix (
   logic [49:0]       shifted;
   logic [23:0]       whole, result;
 
-  // x * 2^(F + 7) is M >> (143 - F - exponent field)
   always_comb begin
     sign      = a[31];
     zero      = (a[30:23] == 8'd0);
     inf       = (a[30:23] == 8'hFF) && (a[22:0] == 23'd0);
     nan       = (a[30:23] == 8'hFF) && (a[22:0] != 23'd0);
-    shift     = 10'sd143 - $signed({6'd0, face_exp}) - $signed({2'b00, a[30:23]});
+    shift     = $signed({2'b00, fix_base}) - $signed({2'b00, a[30:23]});
     saturate  = (shift < 10'sd2);
     vanish    = (shift > 10'sd25);
     shifted   = {1'b1, a[22:0], 26'd0} >> shift[4:0];

@@ -10,6 +10,8 @@ THREADS   ?= 4
 
 RTL := $(ROOT)/rtl/csu_lane_pkg.sv \
        $(ROOT)/rtl/csu_clock_gate.sv \
+       $(ROOT)/rtl/csu_booth_rows.sv \
+       $(ROOT)/rtl/csu_csa_tree.sv \
        $(ROOT)/rtl/csu_fp_mul.sv \
        $(ROOT)/rtl/csu_fp_add.sv \
        $(ROOT)/rtl/csu_recip.sv \
