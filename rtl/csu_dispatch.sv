@@ -58,22 +58,26 @@ module csu_dispatch #(
   // Entries are valid from 0 upwards.
   logic [5:0]      queue_valid;
   logic [5:0][2:0] queue_face;
+  logic [5:0][5:0] queue_select;     // the same face, one-hot
   logic [5:0]      queue_clip;
 
   // ---------------------------------------------------------------------------
   // Grant
   // ---------------------------------------------------------------------------
 
-  // A face without a credit blocks the faces after it
+  // A face without a credit blocks the faces after it. The credit is
+  // picked with the one-hot copy of the face, an AND-OR rather than a mux.
+  logic [NUM_LANES-1:0] slot_credit;
   logic [NUM_LANES-1:0] slot_ready;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_slot
-    assign slot_ready[lane] = !queue_valid[lane] | credit[queue_face[lane]];
+    assign slot_credit[lane] = |(queue_select[lane] & credit);
+    assign slot_ready[lane]  = !queue_valid[lane] | slot_credit[lane];
 
     if (lane == 0) begin : g_first
-      assign lane_grant[lane] = queue_valid[lane] & credit[queue_face[lane]];
+      assign lane_grant[lane] = queue_valid[lane] & slot_credit[lane];
     end else begin : g_next
-      assign lane_grant[lane] = lane_grant[lane - 1] & queue_valid[lane] & credit[queue_face[lane]];
+      assign lane_grant[lane] = lane_grant[lane - 1] & queue_valid[lane] & slot_credit[lane];
     end
 
     assign lane_face[lane] = queue_face[lane];
@@ -90,10 +94,8 @@ module csu_dispatch #(
   always_comb begin
     face_grant = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      for (int face = 0; face < 6; face++) begin
-        if (lane_grant[lane] && queue_face[lane] == 3'(face)) begin
-          face_grant[face] = 1'b1;
-        end
+      if (lane_grant[lane]) begin
+        face_grant = face_grant | queue_select[lane];
       end
     end
   end
@@ -108,6 +110,7 @@ module csu_dispatch #(
   logic [6:0][6:0] at_least;
   logic [5:0]      load_valid;
   logic [5:0][2:0] load_face;
+  logic [5:0][5:0] load_select;
   logic [5:0]      load_clip;
 
   always_comb begin
@@ -121,15 +124,17 @@ module csu_dispatch #(
   end
 
   always_comb begin
-    load_valid = '0;
-    load_face  = '0;
-    load_clip  = '0;
+    load_valid  = '0;
+    load_face   = '0;
+    load_select = '0;
+    load_clip   = '0;
     for (int entry = 0; entry < 6; entry++) begin
       for (int face = 0; face < 6; face++) begin
         if (in_reach[face] && at_least[face][entry] && !at_least[face][entry + 1]) begin
-          load_valid[entry] = 1'b1;
-          load_face[entry]  = load_face[entry] | 3'(face);
-          load_clip[entry]  = load_clip[entry] | in_clip[face];
+          load_valid[entry]        = 1'b1;
+          load_face[entry]         = load_face[entry] | 3'(face);
+          load_select[entry][face] = 1'b1;
+          load_clip[entry]         = load_clip[entry] | in_clip[face];
         end
       end
     end
@@ -138,17 +143,20 @@ module csu_dispatch #(
   // Same triangle: the granted entries leave from the front
   logic [5:0]      shift_valid;
   logic [5:0][2:0] shift_face;
+  logic [5:0][5:0] shift_select;
   logic [5:0]      shift_clip;
 
   always_comb begin
-    shift_valid = queue_valid;
-    shift_face  = queue_face;
-    shift_clip  = queue_clip;
+    shift_valid  = queue_valid;
+    shift_face   = queue_face;
+    shift_select = queue_select;
+    shift_clip   = queue_clip;
     for (int step = 1; step <= NUM_LANES; step++) begin
       if (lane_grant[step - 1]) begin
-        shift_valid = {1'b0, shift_valid[5:1]};
-        shift_face  = {3'd0, shift_face[5:1]};
-        shift_clip  = {1'b0, shift_clip[5:1]};
+        shift_valid  = {1'b0, shift_valid[5:1]};
+        shift_face   = {3'd0, shift_face[5:1]};
+        shift_select = {6'd0, shift_select[5:1]};
+        shift_clip   = {1'b0, shift_clip[5:1]};
       end
     end
   end
@@ -166,10 +174,12 @@ module csu_dispatch #(
   // Entry contents matter only where the entry is valid
   always_ff @(posedge clk) begin
     if (advance) begin
-      queue_face <= load_face;
+      queue_face   <= load_face;
+      queue_select <= load_select;
       queue_clip <= load_clip;
     end else begin
-      queue_face <= shift_face;
+      queue_face   <= shift_face;
+      queue_select <= shift_select;
       queue_clip <= shift_clip;
     end
   end

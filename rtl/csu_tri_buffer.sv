@@ -129,7 +129,11 @@ module csu_tri_buffer
       if (read) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      stored     <= stored + 7'(in_valid) - 7'(read_q);
+      if (in_valid & !read_q) begin
+        stored <= stored + 7'd1;
+      end else if (read_q & !in_valid) begin
+        stored <= stored - 7'd1;
+      end
       stored_any <= in_valid | more_than_one | (exactly_one & !read);
     end
   end
