@@ -149,9 +149,10 @@ module csu_core_ctrl #(
   assign cfg_apply = (cfg_state == CFG_HOLD) & !accept_enable
                    & (&input_closed) & pipeline_empty;
 
-  // A request that falls while the snapshot waits came from a register
-  // domain reset. The held snapshot is still applied, but not acknowledged,
-  // so the acknowledge can never answer a later request.
+  // A request that falls while the snapshot waits was withdrawn by the
+  // register domain, after its reset or on a rise of cfg_want. The held
+  // snapshot is still applied, but not acknowledged, so the acknowledge can
+  // never answer a later request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_state   <= CFG_IDLE;
