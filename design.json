@@ -6,9 +6,11 @@
     "rtl/csu_area.sv",
     "rtl/csu_area_to_fp.sv",
     "rtl/csu_bbox.sv",
+    "rtl/csu_booth_rows.sv",
     "rtl/csu_classify.sv",
     "rtl/csu_clock_gate.sv",
     "rtl/csu_core_ctrl.sv",
+    "rtl/csu_csa_tree.sv",
     "rtl/csu_dispatch.sv",
     "rtl/csu_emitter.sv",
     "rtl/csu_fix_to_fp.sv",
