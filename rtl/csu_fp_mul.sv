@@ -71,7 +71,8 @@ module csu_fp_mul (
   assign low_zero = ((pair[0][21:0] ^ pair[1][21:0]) == {pair[0][20:0] | pair[1][20:0], 1'b0});
 
   logic              sign_1, nan_1, inf_1, zero_1, carry_1, sticky_1;
-  logic signed [9:0] exp_1;
+  logic [7:0]        field_1 [3];     // biased exponent for a rise of 0, 1, 2
+  logic [2:0]        under_1, over_1;
   logic [1:0]        round_1;
   logic [23:0]       high_sum_1, high_carry_1;
 
@@ -80,7 +81,11 @@ module csu_fp_mul (
     nan_1        <= nan_0;
     inf_1        <= inf_0;
     zero_1       <= zero_0;
-    exp_1        <= exp_0;
+    for (int k = 0; k < 3; k++) begin
+      field_1[k] <= 8'(exp_0 + 10'sd127 + 10'(k));
+      under_1[k] <= (exp_0 + 10'(k) < -10'sd126);
+      over_1[k]  <= (exp_0 + 10'(k) > 10'sd127);
+    end
     high_sum_1   <= pair[0][47:24];
     high_carry_1 <= pair[1][47:24];
     carry_1      <= low_sum[24];
@@ -94,7 +99,7 @@ module csu_fp_mul (
 
   logic [24:0]       high, high_next, rounded;
   logic              top, increment;
-  logic signed [9:0] exponent;
+  logic [1:0]        rise;
   logic [31:0]       result;
 
   always_comb begin
@@ -110,14 +115,14 @@ module csu_fp_mul (
       else if (round_1[1])  rounded = {high_next[23:0], 1'b0};
       else                  rounded = {high[23:0], 1'b1};
     end
-    exponent = exp_1 + 10'(top) + 10'(rounded[24]);
+    rise     = 2'(top) + 2'(rounded[24]);
 
-    if (nan_1)                     result = 32'h7FC0_0000;
-    else if (inf_1)                result = {sign_1, 8'hFF, 23'd0};
-    else if (zero_1)               result = {sign_1, 31'd0};
-    else if (exponent < -10'sd126) result = {sign_1, 31'd0};
-    else if (exponent > 10'sd127)  result = {sign_1, 8'hFF, 23'd0};
-    else                           result = {sign_1, 8'(exponent + 10'sd127), rounded[22:0]};
+    if (nan_1)              result = 32'h7FC0_0000;
+    else if (inf_1)         result = {sign_1, 8'hFF, 23'd0};
+    else if (zero_1)        result = {sign_1, 31'd0};
+    else if (under_1[rise]) result = {sign_1, 31'd0};
+    else if (over_1[rise])  result = {sign_1, 8'hFF, 23'd0};
+    else                    result = {sign_1, field_1[rise], rounded[22:0]};
   end
 
   always_ff @(posedge stage_clk[2]) begin

@@ -117,12 +117,18 @@ module csu_lane
   // with every grant and read from these registers at any stage. Each user
   // has its own copy to keep the fan-out off the multiplier and shifter paths.
   logic [31:0] near_q [3];
-  logic [7:0]  fix_base_q [6];
+  logic [4:0]  fix_shift_q [6];
+  logic [7:0]  fix_high_q [6];
+  logic [7:0]  fix_low_q [6];
   logic [15:0] half_q;
 
   always_ff @(posedge ctrl_clk[0]) begin
     for (int i = 0; i < 3; i++) near_q[i] <= near_dist;
-    for (int i = 0; i < 6; i++) fix_base_q[i] <= 8'd143 - {4'd0, face_exp};
+    for (int i = 0; i < 6; i++) begin
+      fix_shift_q[i] <= 5'(8'd144 - {4'd0, face_exp});
+      fix_high_q[i]  <= 8'd141 - {4'd0, face_exp};
+      fix_low_q[i]   <= 8'd118 - {4'd0, face_exp};
+    end
     half_q     <= 16'd1 << (face_exp - 4'd1);
     face_q[0]  <= face;
     for (int i = 0; i < 3; i++) face_seed_q[i] <= face;
@@ -239,12 +245,14 @@ module csu_lane
     );
 
     csu_tofix u_fix_x (
-      .clk (setup_clk[FIX_STAGE]), .a (product_x[i]), .fix_base (fix_base_q[2*i]),
+      .clk (setup_clk[FIX_STAGE]), .a (product_x[i]), .shift_base (fix_shift_q[2*i]),
+      .saturate_above (fix_high_q[2*i]), .vanish_below (fix_low_q[2*i]),
       .x (fix_x[i])
     );
 
     csu_tofix u_fix_y (
-      .clk (setup_clk[FIX_STAGE]), .a (product_y[i]), .fix_base (fix_base_q[2*i + 1]),
+      .clk (setup_clk[FIX_STAGE]), .a (product_y[i]), .shift_base (fix_shift_q[2*i + 1]),
+      .saturate_above (fix_high_q[2*i + 1]), .vanish_below (fix_low_q[2*i + 1]),
       .x (fix_y[i])
     );
   end
@@ -351,7 +359,7 @@ module csu_lane
   // ---------------------------------------------------------------------------
 
   logic [31:0] step [4];                                  // fx1, fy1, fx2, fy2
-  logic [31:0] gap [GAP_STAGE:STEP_STAGE][2];             // g1, g2
+  logic [31:0] gap [GAP_STAGE:STEP_STAGE-1][2];           // g1, g2
   logic [31:0] crossed [4];                               // g1 fy2, g2 fy1, g2 fx1, g1 fx2
   logic [31:0] numerator [NUM_STAGE:R_STAGE][2];
   logic [31:0] slope [WD_STAGE:L-1][2];                   // wdx, wdy
@@ -371,17 +379,27 @@ module csu_lane
       .y         (gap[GAP_STAGE][k])
     );
 
-    for (genvar s = GAP_STAGE + 1; s <= STEP_STAGE; s++) begin : g_delay
+    for (genvar s = GAP_STAGE + 1; s < STEP_STAGE; s++) begin : g_delay
       always_ff @(posedge setup_clk[s]) gap[s][k] <= gap[s-1][k];
     end
   end
 
+  // Each product gets its own copy of g to keep the Booth selection fan-out
+  // off the first multiplier stage.
+  logic [31:0] gap_copy [4];
+
+  always_ff @(posedge setup_clk[STEP_STAGE]) begin
+    gap_copy[0] <= gap[STEP_STAGE-1][0];
+    gap_copy[1] <= gap[STEP_STAGE-1][1];
+    gap_copy[2] <= gap[STEP_STAGE-1][1];
+    gap_copy[3] <= gap[STEP_STAGE-1][0];
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_cross
-    localparam int FIRST = (k == 0 || k == 3) ? 0 : 1;
     localparam int OTHER = (k == 0) ? 3 : (k == 1) ? 1 : (k == 2) ? 0 : 2;
     csu_fp_mul u_cross (
       .stage_clk (setup_clk[CROSS_STAGE:STEP_STAGE+1]),
-      .a (gap[STEP_STAGE][FIRST]), .b (step[OTHER]), .clear (1'b0), .y (crossed[k])
+      .a (gap_copy[k]), .b (step[OTHER]), .clear (1'b0), .y (crossed[k])
     );
   end
 
