@@ -400,22 +400,13 @@ record.
 5.2 Clip record
 ---------------
 
-A clip record carries the triangle in the face's frame so that a clipper
-can set it up again.
+A clip record names the triangle and the face, and a clipper fetches the
+triangle again by its primitive ID. It has the following fields.
 
 =============  ===================================================
 Bits           Field
 =============  ===================================================
-[31:0]         u0, FP32, from the table of 3.2
-[63:32]        v0
-[95:64]        d0
-[127:96]       u1
-[159:128]      v1
-[191:160]      d1
-[223:192]      u2
-[255:224]      v2
-[287:256]      d2
-[447:288]      0
+[447:0]        0
 [477:448]      primitive ID
 [480:478]      face
 [481]          1, clip record

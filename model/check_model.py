@@ -261,11 +261,7 @@ def check_records():
             check(field(record, 478, 3) == face, 'record face number')
             if result.outcomes[face] == CLIP:
                 clip_seen += 1
-                frames = [model.face_frame(face, vertex) for vertex in vertices]
-                expected = 0
-                for index, value in enumerate(c for frame in frames for c in frame):
-                    expected |= value << (32 * index)
-                expected |= prim_id << 448 | face << 478 | 1 << 481
+                expected = prim_id << 448 | face << 478 | 1 << 481
                 check(record == expected, 'clip record of face %d, triangle %d'
                       % (face, trial))
             else:

@@ -71,10 +71,8 @@ def pack_fields(entries):
     return record
 
 
-def clip_record(face, verts_uvd, prim_id):
-    entries = [(32 * index, 32, word) for index, word in enumerate(verts_uvd)]
-    entries += [(448, 30, prim_id), (478, 3, face), (481, 1, 1)]
-    return pack_fields(entries)
+def clip_record(face, prim_id):
+    return pack_fields([(448, 30, prim_id), (478, 3, face), (481, 1, 1)])
 
 
 def floor_pixel(value):
@@ -105,7 +103,7 @@ def culled(area, cull_mode):
 
 def setup(face, verts_uvd, prim_id, cull_mode, clip, near_bits, face_exp):
     if clip:
-        return ("record", clip_record(face, verts_uvd, prim_id))
+        return ("record", clip_record(face, prim_id))
 
     u = verts_uvd[0::3]
     v = verts_uvd[1::3]
@@ -190,8 +188,8 @@ def self_test():
     expect("negative area", (setup(4, flipped, 1, CULL_NONE, 0, near, 10)[1] >> 482) & 1)
     expect("degenerate", setup(4, triangle[:3] * 3, 1, CULL_NONE, 0, near, 10)[0] == "cull")
     kind, record = setup(5, triangle, 3, CULL_ALL, 1, near, 10)
-    expect("clip record", kind == "record"
-           and field(record, 288) == sum(w << (32 * i) for i, w in enumerate(triangle)))
+    expect("clip record", kind == "record" and field(record, 448) == 0
+           and field(record >> 448, 30) == 3)
     expect("clip flag", (record >> 481) & 1 == 1 and field(record >> 478, 3) == 5)
 
     raw = 0

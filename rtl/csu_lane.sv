@@ -208,8 +208,8 @@ module csu_lane
                      fix_y[0], fix_x[0]};
       else if (s == BOX_SWAP && !clip_q[s-1])
         carry[s] <= {carry[s-1][287:256], box, carry[s-1][191:0]};
-      else if (s == L - 1 && !clip_q[s-1])
-        carry[s] <= {carry[s-1][287:192], edges, carry[s-1][47:0]};
+      else if (s == L - 1)
+        carry[s] <= clip_q[s-1] ? 288'd0 : {carry[s-1][287:192], edges, carry[s-1][47:0]};
       else
         carry[s] <= carry[s-1];
     end
