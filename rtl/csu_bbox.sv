@@ -7,6 +7,7 @@ module csu_bbox (
   input  logic [23:0]        x [3],
   input  logic [23:0]        y [3],
   input  logic [15:0]        half,
+  input  logic               clear,
   output logic [63:0]        box
 );
 
@@ -63,10 +64,14 @@ module csu_bbox (
   endfunction
 
   always_ff @(posedge stage_clk[1]) begin
-    box[15:0]  <= clamp(floor_pixel(x_min_0), $signed(half));
-    box[31:16] <= clamp(ceil_pixel(x_max_0), $signed(half));
-    box[47:32] <= clamp(floor_pixel(y_min_0), $signed(half));
-    box[63:48] <= clamp(ceil_pixel(y_max_0), $signed(half));
+    if (clear) begin
+      box <= '0;
+    end else begin
+      box[15:0]  <= clamp(floor_pixel(x_min_0), $signed(half));
+      box[31:16] <= clamp(ceil_pixel(x_max_0), $signed(half));
+      box[47:32] <= clamp(floor_pixel(y_min_0), $signed(half));
+      box[63:48] <= clamp(ceil_pixel(y_max_0), $signed(half));
+    end
   end
 
 endmodule

@@ -34,7 +34,6 @@ module csu_lane
   localparam int W_STAGE     = RECIP;                  // w = 1/d
   localparam int FIX_STAGE   = W_STAGE + MUL + 1;      // X and Y
   localparam int DELTA_STAGE = FIX_STAGE + 1;          // dX, dY
-  localparam int BOX_STAGE   = FIX_STAGE + 2;          // bounding box
   localparam int STEP_STAGE  = DELTA_STAGE + 1;        // fx, fy
   localparam int GAP_STAGE   = W_STAGE + ADD;          // g1, g2
   localparam int CULL_STAGE  = DELTA_STAGE + AREA;     // area
@@ -42,11 +41,6 @@ module csu_lane
   localparam int CROSS_STAGE = STEP_STAGE + MUL;       // g * f
   localparam int NUM_STAGE   = CROSS_STAGE + ADD;      // wdx, wdy numerators
   localparam int WD_STAGE    = R_STAGE + MUL;          // wdx, wdy
-
-  // Carry swaps
-  localparam int W0_SWAP  = W_STAGE + 1;
-  localparam int XY_SWAP  = FIX_STAGE + 1;
-  localparam int BOX_SWAP = BOX_STAGE + 1;
 
   if (WD_STAGE + MUL != L - 1) begin : g_latency_check
     $error("CSU_LANE_LATENCY must be %0d", WD_STAGE + MUL + 1);
@@ -181,15 +175,12 @@ module csu_lane
   // Control and carry pipeline
   // ---------------------------------------------------------------------------
 
-  // The carry holds the face-frame vertices of a clip record from stage 1 to
-  // the output. A setup reuses it for w0, then X and Y, then the box, so that
-  // both kinds of record share one set of registers.
-  logic [287:0] carry [L];
+  logic [191:0] uv [1:W_STAGE];             // u, v of each vertex
+  logic [31:0]  w0 [W_STAGE:L-1];
+  logic [143:0] xy [FIX_STAGE:L-2];          // X, Y of each vertex
   logic [31:0]  w [3];
   logic [23:0]  fix_x [3];
   logic [23:0]  fix_y [3];
-  logic [63:0]  box;
-  logic [143:0] edges;
 
   for (genvar s = 1; s < L; s++) begin : g_pipe
     always_ff @(posedge ctrl_clk[s]) begin
@@ -197,22 +188,31 @@ module csu_lane
       clip_q[s] <= clip_q[s-1];
     end
 
-    always_ff @(posedge carry_clk[s]) begin
-      prim_q[s] <= prim_q[s-1];
-      if (s == 1)
-        carry[s] <= frame;
-      else if (s == W0_SWAP && !clip_q[s-1])
-        carry[s] <= {w[0], carry[s-1][255:0]};
-      else if (s == XY_SWAP && !clip_q[s-1])
-        carry[s] <= {carry[s-1][287:144], fix_y[2], fix_x[2], fix_y[1], fix_x[1],
-                     fix_y[0], fix_x[0]};
-      else if (s == BOX_SWAP && !clip_q[s-1])
-        carry[s] <= {carry[s-1][287:256], box, carry[s-1][191:0]};
-      else if (s == L - 1)
-        carry[s] <= clip_q[s-1] ? 288'd0 : {carry[s-1][287:192], edges, carry[s-1][47:0]};
-      else
-        carry[s] <= carry[s-1];
-    end
+    always_ff @(posedge carry_clk[s]) prim_q[s] <= prim_q[s-1];
+  end
+
+  always_ff @(posedge setup_clk[1]) begin
+    for (int i = 0; i < 3; i++) uv[1][64*i +: 64] <= frame[96*i +: 64];
+  end
+
+  for (genvar s = 2; s <= W_STAGE; s++) begin : g_uv
+    always_ff @(posedge setup_clk[s]) uv[s] <= uv[s-1];
+  end
+
+  assign w0[W_STAGE] = w[0];
+
+  for (genvar s = W_STAGE + 1; s < L - 1; s++) begin : g_w0
+    always_ff @(posedge setup_clk[s]) w0[s] <= w0[s-1];
+  end
+
+  always_ff @(posedge carry_clk[L-1]) w0[L-1] <= clip_q[L-2] ? 32'd0 : w0[L-2];
+
+  for (genvar i = 0; i < 3; i++) begin : g_xy
+    assign xy[FIX_STAGE][48*i +: 48] = {fix_y[i], fix_x[i]};
+  end
+
+  for (genvar s = FIX_STAGE + 1; s <= L - 2; s++) begin : g_xy_carry
+    always_ff @(posedge setup_clk[s]) xy[s] <= xy[s-1];
   end
 
   for (genvar s = 1; s <= CULL_STAGE; s++) begin : g_mode
@@ -236,12 +236,12 @@ module csu_lane
 
     csu_fp_mul u_mul_x (
       .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
-      .a (carry[W_STAGE][96*i +: 32]), .b (w[i]), .clear (1'b0), .y (product_x[i])
+      .a (uv[W_STAGE][64*i +: 32]), .b (w[i]), .clear (1'b0), .y (product_x[i])
     );
 
     csu_fp_mul u_mul_y (
       .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
-      .a (carry[W_STAGE][96*i + 32 +: 32]), .b (w[i]), .clear (1'b0), .y (product_y[i])
+      .a (uv[W_STAGE][64*i + 32 +: 32]), .b (w[i]), .clear (1'b0), .y (product_y[i])
     );
 
     csu_tofix u_fix_x (
@@ -258,7 +258,7 @@ module csu_lane
   end
 
   // ---------------------------------------------------------------------------
-  // Edge vectors and bounding box
+  // Edge vectors
   // ---------------------------------------------------------------------------
 
   logic signed [23:0] delta_x [2];     // dX1, dX2
@@ -279,14 +279,6 @@ module csu_lane
       delta_sign[k] <= forward[23];
     end
   end
-
-  csu_bbox u_bbox (
-    .stage_clk (setup_clk[BOX_STAGE:BOX_STAGE-1]),
-    .x         (fix_x),
-    .y         (fix_y),
-    .half      (half_q),
-    .box       (box)
-  );
 
   // ---------------------------------------------------------------------------
   // Area and cull
@@ -430,7 +422,7 @@ module csu_lane
   csu_fp_mul u_depth_0 (
     .stage_clk ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
     .a         (near_q[0]),
-    .b         (carry[WD_STAGE][287:256]),
+    .b         (w0[WD_STAGE]),
     .clear     (clip_q[L-2]),
     .y         (depth[0])
   );
@@ -452,19 +444,41 @@ module csu_lane
   end
 
   // ---------------------------------------------------------------------------
-  // Edges, from the X and Y that the carry holds
+  // First vertex, edges and bounding box from the carried X and Y
   // ---------------------------------------------------------------------------
 
+  logic [23:0]  late_x [3];
+  logic [23:0]  late_y [3];
+  logic [63:0]  box;
+  logic [191:0] front;          // X0, Y0 and the edges
+
   always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      late_x[i] = xy[L-3][48*i      +: 24];
+      late_y[i] = xy[L-3][48*i + 24 +: 24];
+    end
+  end
+
+  csu_bbox u_bbox (
+    .stage_clk ({carry_clk[L-1], setup_clk[L-2]}),
+    .x         (late_x),
+    .y         (late_y),
+    .half      (half_q),
+    .clear     (clip_q[L-2]),
+    .box       (box)
+  );
+
+  always_ff @(posedge carry_clk[L-1]) begin
     logic [23:0] cx [3];
     logic [23:0] cy [3];
     for (int i = 0; i < 3; i++) begin
-      cx[i] = carry[L-2][48*i      +: 24];
-      cy[i] = carry[L-2][48*i + 24 +: 24];
+      cx[i] = xy[L-2][48*i      +: 24];
+      cy[i] = xy[L-2][48*i + 24 +: 24];
     end
+    front[47:0] <= clip_q[L-2] ? 48'd0 : {cy[0], cx[0]};
     for (int i = 0; i < 3; i++) begin
-      edges[48*i      +: 24] = cy[(i + 1) % 3] - cy[(i + 2) % 3];
-      edges[48*i + 24 +: 24] = cx[(i + 2) % 3] - cx[(i + 1) % 3];
+      front[48 + 48*i      +: 24] <= clip_q[L-2] ? 24'd0 : cy[(i + 1) % 3] - cy[(i + 2) % 3];
+      front[48 + 48*i + 24 +: 24] <= clip_q[L-2] ? 24'd0 : cx[(i + 2) % 3] - cx[(i + 1) % 3];
     end
   end
 
@@ -485,6 +499,6 @@ module csu_lane
   assign out_face   = face_q[L-1];
   assign out_record = {29'd0, negative_q[L-1], clip_q[L-1], face_q[L-1], prim_q[L-1],
                        depth[2], depth[1], depth[0], slope[L-1][1], slope[L-1][0],
-                       carry[L-1]};
+                       w0[L-1], box, front};
 
 endmodule
