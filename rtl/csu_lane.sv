@@ -100,6 +100,8 @@ module csu_lane
   // Input register
   // ---------------------------------------------------------------------------
 
+  // Pipeline carries store the complement at every other stage, so that each
+  // flop takes its data from the QN of the one before without an inverter.
   logic [2:0]   face_q [L];
   logic [29:0]  prim_q [L];
   logic [1:0]   mode_q [CULL_STAGE+1];
@@ -175,20 +177,24 @@ module csu_lane
   // Control and carry pipeline
   // ---------------------------------------------------------------------------
 
+  // Complemented at every other stage, as the control carries above
   logic [191:0] uv [1:W_STAGE];             // u, v of each vertex
   logic [31:0]  w0 [W_STAGE:L-1];
   logic [143:0] xy [FIX_STAGE:L-2];          // X, Y of each vertex
+  logic [191:0] uv_late;
+  logic [31:0]  w0_depth, w0_late;
+  logic [143:0] xy_box, xy_late;
   logic [31:0]  w [3];
   logic [23:0]  fix_x [3];
   logic [23:0]  fix_y [3];
 
   for (genvar s = 1; s < L; s++) begin : g_pipe
     always_ff @(posedge ctrl_clk[s]) begin
-      face_q[s] <= face_q[s-1];
+      face_q[s] <= ~face_q[s-1];
       clip_q[s] <= clip_q[s-1];
     end
 
-    always_ff @(posedge carry_clk[s]) prim_q[s] <= prim_q[s-1];
+    always_ff @(posedge carry_clk[s]) prim_q[s] <= ~prim_q[s-1];
   end
 
   always_ff @(posedge setup_clk[1]) begin
@@ -196,27 +202,34 @@ module csu_lane
   end
 
   for (genvar s = 2; s <= W_STAGE; s++) begin : g_uv
-    always_ff @(posedge setup_clk[s]) uv[s] <= uv[s-1];
+    always_ff @(posedge setup_clk[s]) uv[s] <= ~uv[s-1];
   end
 
   assign w0[W_STAGE] = w[0];
 
   for (genvar s = W_STAGE + 1; s < L - 1; s++) begin : g_w0
-    always_ff @(posedge setup_clk[s]) w0[s] <= w0[s-1];
+    always_ff @(posedge setup_clk[s]) w0[s] <= ~w0[s-1];
   end
 
-  always_ff @(posedge carry_clk[L-1]) w0[L-1] <= clip_q[L-2] ? 32'd0 : w0[L-2];
+  assign uv_late  = uv[W_STAGE] ^ {192{1'((W_STAGE - 1) % 2)}};
+  assign w0_depth = w0[WD_STAGE] ^ {32{1'((WD_STAGE - W_STAGE) % 2)}};
+  assign w0_late  = w0[L-2] ^ {32{1'((L - 2 - W_STAGE) % 2)}};
+
+  always_ff @(posedge carry_clk[L-1]) w0[L-1] <= clip_q[L-2] ? 32'd0 : w0_late;
 
   for (genvar i = 0; i < 3; i++) begin : g_xy
     assign xy[FIX_STAGE][48*i +: 48] = {fix_y[i], fix_x[i]};
   end
 
   for (genvar s = FIX_STAGE + 1; s <= L - 2; s++) begin : g_xy_carry
-    always_ff @(posedge setup_clk[s]) xy[s] <= xy[s-1];
+    always_ff @(posedge setup_clk[s]) xy[s] <= ~xy[s-1];
   end
 
+  assign xy_box  = xy[L-3] ^ {144{1'((L - 3 - FIX_STAGE) % 2)}};
+  assign xy_late = xy[L-2] ^ {144{1'((L - 2 - FIX_STAGE) % 2)}};
+
   for (genvar s = 1; s <= CULL_STAGE; s++) begin : g_mode
-    always_ff @(posedge ctrl_clk[s]) mode_q[s] <= mode_q[s-1];
+    always_ff @(posedge ctrl_clk[s]) mode_q[s] <= ~mode_q[s-1];
   end
 
   // ---------------------------------------------------------------------------
@@ -236,12 +249,12 @@ module csu_lane
 
     csu_fp_mul u_mul_x (
       .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
-      .a (uv[W_STAGE][64*i +: 32]), .b (w[i]), .clear (1'b0), .y (product_x[i])
+      .a (uv_late[64*i +: 32]), .b (w[i]), .clear (1'b0), .y (product_x[i])
     );
 
     csu_fp_mul u_mul_y (
       .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
-      .a (uv[W_STAGE][64*i + 32 +: 32]), .b (w[i]), .clear (1'b0), .y (product_y[i])
+      .a (uv_late[64*i + 32 +: 32]), .b (w[i]), .clear (1'b0), .y (product_y[i])
     );
 
     csu_tofix u_fix_x (
@@ -300,7 +313,7 @@ module csu_lane
   );
 
   always_comb begin
-    case (mode_q[CULL_STAGE])
+    case (mode_q[CULL_STAGE] ^ {2{1'(CULL_STAGE % 2)}})
       2'd0:    cull_area = area_zero;
       2'd1:    cull_area = area_zero | area[47];
       2'd2:    cull_area = area_zero | ~area[47];
@@ -321,7 +334,7 @@ module csu_lane
 
     always_ff @(posedge carry_clk[s]) begin
       if (s == CULL_STAGE + 1) negative_q[s] <= ~clip_q[s-1] & area[47];
-      else                     negative_q[s] <= negative_q[s-1];
+      else                     negative_q[s] <= ~negative_q[s-1];
     end
   end
 
@@ -372,7 +385,7 @@ module csu_lane
     );
 
     for (genvar s = GAP_STAGE + 1; s < STEP_STAGE; s++) begin : g_delay
-      always_ff @(posedge setup_clk[s]) gap[s][k] <= gap[s-1][k];
+      always_ff @(posedge setup_clk[s]) gap[s][k] <= ~gap[s-1][k];
     end
   end
 
@@ -380,11 +393,17 @@ module csu_lane
   // off the first multiplier stage.
   logic [31:0] gap_copy [4];
 
+  logic [31:0] gap_late [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_gap_late
+    assign gap_late[k] = gap[STEP_STAGE-1][k] ^ {32{1'((STEP_STAGE - 1 - GAP_STAGE) % 2)}};
+  end
+
   always_ff @(posedge setup_clk[STEP_STAGE]) begin
-    gap_copy[0] <= gap[STEP_STAGE-1][0];
-    gap_copy[1] <= gap[STEP_STAGE-1][1];
-    gap_copy[2] <= gap[STEP_STAGE-1][1];
-    gap_copy[3] <= gap[STEP_STAGE-1][0];
+    gap_copy[0] <= gap_late[0];
+    gap_copy[1] <= gap_late[1];
+    gap_copy[2] <= gap_late[1];
+    gap_copy[3] <= gap_late[0];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_cross
@@ -404,12 +423,12 @@ module csu_lane
     );
 
     for (genvar s = NUM_STAGE + 1; s <= R_STAGE; s++) begin : g_delay
-      always_ff @(posedge setup_clk[s]) numerator[s][k] <= numerator[s-1][k];
+      always_ff @(posedge setup_clk[s]) numerator[s][k] <= ~numerator[s-1][k];
     end
 
     csu_fp_mul u_slope (
       .stage_clk (setup_clk[WD_STAGE:R_STAGE+1]),
-      .a (numerator[R_STAGE][k]), .b (reciprocal), .clear (1'b0), .y (slope[WD_STAGE][k])
+      .a (numerator[R_STAGE][k] ^ {32{1'((R_STAGE - NUM_STAGE) % 2)}}), .b (reciprocal), .clear (1'b0), .y (slope[WD_STAGE][k])
     );
   end
 
@@ -422,7 +441,7 @@ module csu_lane
   csu_fp_mul u_depth_0 (
     .stage_clk ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
     .a         (near_q[0]),
-    .b         (w0[WD_STAGE]),
+    .b         (w0_depth),
     .clear     (clip_q[L-2]),
     .y         (depth[0])
   );
@@ -437,10 +456,11 @@ module csu_lane
     );
 
     for (genvar s = WD_STAGE + 1; s < L - 1; s++) begin : g_delay
-      always_ff @(posedge setup_clk[s]) slope[s][k] <= slope[s-1][k];
+      always_ff @(posedge setup_clk[s]) slope[s][k] <= ~slope[s-1][k];
     end
 
-    always_ff @(posedge carry_clk[L-1]) slope[L-1][k] <= clip_q[L-2] ? 32'd0 : slope[L-2][k];
+    always_ff @(posedge carry_clk[L-1]) slope[L-1][k] <= clip_q[L-2] ? 32'd0
+                                                         : slope[L-2][k] ^ {32{1'((L - 2 - WD_STAGE) % 2)}};
   end
 
   // ---------------------------------------------------------------------------
@@ -454,8 +474,8 @@ module csu_lane
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      late_x[i] = xy[L-3][48*i      +: 24];
-      late_y[i] = xy[L-3][48*i + 24 +: 24];
+      late_x[i] = xy_box[48*i      +: 24];
+      late_y[i] = xy_box[48*i + 24 +: 24];
     end
   end
 
@@ -472,8 +492,8 @@ module csu_lane
     logic [23:0] cx [3];
     logic [23:0] cy [3];
     for (int i = 0; i < 3; i++) begin
-      cx[i] = xy[L-2][48*i      +: 24];
-      cy[i] = xy[L-2][48*i + 24 +: 24];
+      cx[i] = xy_late[48*i      +: 24];
+      cy[i] = xy_late[48*i + 24 +: 24];
     end
     front[47:0] <= clip_q[L-2] ? 48'd0 : {cy[0], cx[0]};
     for (int i = 0; i < 3; i++) begin
@@ -496,8 +516,18 @@ module csu_lane
     end
   end
 
-  assign out_face   = face_q[L-1];
-  assign out_record = {29'd0, negative_q[L-1], clip_q[L-1], face_q[L-1], prim_q[L-1],
+  localparam bit END_FLIP = (L - 1) % 2;
+
+  logic [2:0]  face_out;
+  logic [29:0] prim_out;
+  logic        negative_out;
+
+  assign face_out     = face_q[L-1] ^ {3{END_FLIP}};
+  assign prim_out     = prim_q[L-1] ^ {30{END_FLIP}};
+  assign negative_out = negative_q[L-1] ^ 1'((L - 2 - CULL_STAGE) % 2);
+
+  assign out_face   = face_out;
+  assign out_record = {29'd0, negative_out, clip_q[L-1], face_out, prim_out,
                        depth[2], depth[1], depth[0], slope[L-1][1], slope[L-1][0],
                        w0[L-1], box, front};
 
