@@ -158,3 +158,25 @@ While the core is in reset, ``tri_ready`` and ``rec_valid`` are low. While
 the register domain is in reset, ``reg_ack`` is low and requests are
 ignored. The effect of each reset on the contents of the block is given in
 section 7.3 of the specification.
+
+7. Pin order
+============
+
+The triangle and record pins sit on the south edge in the order of the
+neighbouring channel of the geometry pipe, which routes both buses. The order
+is frozen with the RTL and is defined below, west to east. The pin script
+(``flow/pin_order.tcl``) holds the same lists.
+
+=============================  ==============================================
+Group                          Order, west to east
+=============================  ==============================================
+Triangle pins, south-west      ``tri_valid``, ``tri_ready``, ``tri_data[0]`` to ``tri_data[319]``
+Record pins, south-east        ``rec_valid``, ``rec_ready``, ``rec_data[0]`` to ``rec_data[511]``
+=============================  ==============================================
+
+The remaining pins sit on the west edge, south to north in this order:
+``scan_in[0:7]``, ``scan_out[0:7]``, ``rst_n``, ``clk``, ``scan_en``,
+``test_mode``, ``rst_reg_n``, ``clk_reg``, ``reg_req``, ``reg_write``,
+``reg_addr[0:7]``, ``reg_wdata[0:31]``, ``reg_ack``, ``reg_rdata[0:31]``,
+``scan_in[15]``, ``scan_out[15]``, ``scan_in[8:14]`` and ``scan_out[8:14]``.
+South-edge pins are on M5 and west-edge pins on M4.

@@ -595,3 +595,47 @@ Macro read to the emitter queues               registered at the face, then a tw
 
 Hold is checked at FF with 8 ps of uncertainty. Each macro input needs about
 one hold buffer at FF.
+
+10. Clocks, power and test
+==========================
+
+10.1 Clock structure
+--------------------
+
+``clk`` enters at the west edge and drives one tree that reaches every
+register, clock gate and SRAM clock gate of the core. ``clk_reg`` has its
+own small tree for the register file. Clock gating has two levels: a gate
+for each unit or pipeline stage, enabled by that stage's valid or load
+signal, and a gate for each SRAM, enabled by its access. A macro's clock pin
+therefore sees an edge only in a cycle in which the macro is read or
+written. The registers of the triangle and record ports take their clock
+from the ungated tree, close to the mean arrival.
+
+10.2 Power
+----------
+
+Power is measured at TT on the routed design with the activity of the
+testbench. The loads are defined in the table below.
+
+==============  ===========================================================
+Load            Traffic
+==============  ===========================================================
+Full            the sustained workload, triangles offered every cycle
+Idle            clocks running, no traffic
+Half rate       a triangle every other cycle, each reaching one face
+==============  ===========================================================
+
+Idle standard-cell power must be at most 15% of the full load's
+standard-cell power, and the half-rate load's total power at most 60% of the
+full load's. Each SRAM counts 1.2 mW while active. SLVT cells are at most 25%
+of the cells. Static IR drop is at most 3% of the supply on each rail.
+
+10.3 Test
+---------
+
+Every flop is a scan flop on one of 16 chains, which are stitched by
+location after placement. The ``clk_reg`` flops form a chain of their own,
+and no chain ends on the first stage of a synchroniser. ``scan_en`` drives
+the test enable of every clock gate, so every register shifts, and
+``test_mode`` holds both synchronised resets released. In ``shift`` mode
+both clocks run at 10 ns.
