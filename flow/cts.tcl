@@ -13,14 +13,16 @@ set_dont_use_cells
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock gate is moved beside its macro's clock pin and given a
-# stronger size, so that the gate drives no long wire into the 25 fF pin.
+# Each SRAM has a clock gate of its own, which is moved beside the macro's
+# clock pin and given a stronger size, so that it drives no long wire into
+# the 25 fF pin. The macros then stay on their gates while the tree is built
+# and are balanced as gated sinks of the register tree. Taken off during the
+# build instead, the childless gates were padded with delay buffers and the
+# SRAMs came 285 ps after their registers (runs/02_first_layout.rst).
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
-set macro_clock_pins {}
 foreach inst [macro_instances fake*] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
-        lappend macro_clock_pins $iterm [$iterm getNet]
         foreach driver [[$iterm getNet] getITerms] {
             if {![$driver isOutputSignal]} continue
             set gate [$driver getInst]
@@ -39,22 +41,10 @@ foreach inst [macro_instances fake*] {
 }
 detailed_placement
 
-# The SRAM clock pins come off their gates while the tree is built, so the
-# builder makes no tree of their own for them. Hung back on afterwards, they
-# are clocked from the register tree through their clock gates.
-foreach {iterm net} $macro_clock_pins {
-    $iterm disconnect
-}
-
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW)
-
-foreach {iterm net} $macro_clock_pins {
-    $iterm connect $net
-}
-puts "cts: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins reconnected"
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree

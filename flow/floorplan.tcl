@@ -66,12 +66,14 @@ lassign $core_area core_lx core_ly core_ux core_uy
 source flow/macros.tcl
 source flow/pins.tcl
 
+# Rows stop two rows short of the macro grid's halo above and below each
+# macro, so the last rail still meets a core strap.
 tapcell \
     -distance       $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) \
     -endcap_master  $::env(TAP_CELL) \
     -halo_width_x   $::env(MACRO_HALO) \
-    -halo_width_y   $::env(MACRO_HALO) \
+    -halo_width_y   [expr {$::env(MACRO_HALO) + 0.54}] \
     -row_min_width  $::env(MIN_ROW_WIDTH)
 
 source flow/pdn.tcl

@@ -29,13 +29,14 @@ if {$reached eq ""} {
     exit 1
 }
 
-# Overflow of the last global route, from the congestion table's total row.
+# Global-route overflow against the real track capacity. The router counts
+# edges over the adjusted capacity and says whether they still had tracks.
 set overflow -
 if {[file exists $flow_dir/route/route.log]} {
     set channel [open $flow_dir/route/route.log]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-            set overflow $total
+        if {[regexp {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks(.*)} $line -> tracks rest]} {
+            set overflow [expr {[string match "*all have free tracks*" $rest] ? 0 : $tracks}]
         }
     }
     close $channel

@@ -4,8 +4,10 @@
 # The clk_reg flops form the last chain. The core flops are cut into
 # horizontal bands of equal count, one chain a band, and each chain runs
 # east along the lower half of its band and back west along the upper half,
-# so both of its ends lie near the scan pins on the west edge. SDFH has only
-# QN, so every stage inverts.
+# so both of its ends lie near the scan pins on the west edge. Within a band
+# the flops of one clock gate follow each other, so few links cross between
+# gated branches of the tree, where skew would call for hold buffers. SDFH
+# has only QN, so every stage inverts.
 
 set block  [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -49,9 +51,10 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set source [clock_source [[$inst findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
+    set gate [[[$inst findITerm CLK] getNet] getName]
     switch -- $source {
-        clk     { lappend core_flops     [list $inst $x $y] }
-        clk_reg { lappend register_flops [list $inst $x $y] }
+        clk     { lappend core_flops     [list $inst $x $y $gate] }
+        clk_reg { lappend register_flops [list $inst $x $y $gate] }
         default { error "scan: [$inst getName] is clocked from '$source'" }
     }
 }
@@ -60,11 +63,34 @@ foreach inst [$block getInsts] {
 # Chain order
 # ----------------------------------------------------------------------------
 
+# Orders the flops of each clock gate by x, and the gates by the mean x of
+# their flops, east-going in the lower half of the band and west-going in
+# the upper half.
+proc gate_run {flops direction} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum 0
+        foreach member $members {
+            incr sum [lindex $member 1]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] [lsort -integer -$direction -index 1 $members]]
+    }
+    set order {}
+    foreach group [lsort -integer -$direction -index 0 $keyed] {
+        lappend order {*}[lindex $group 1]
+    }
+    return $order
+}
+
 proc serpentine {flops} {
     set flops [lsort -integer -index 2 $flops]
     set half  [expr {[llength $flops] / 2}]
-    set lower [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
+    set lower [gate_run [lrange $flops 0 [expr {$half - 1}]] increasing]
+    set upper [gate_run [lrange $flops $half end] decreasing]
     return [lmap flop [concat $lower $upper] {lindex $flop 0}]
 }
 
