@@ -2,9 +2,9 @@
 .. design_review.rst  Review findings and their coverage
 .. ===========================================================================
 
-==================
+===================
 Design Review Table
-==================
+===================
 
 1. Findings of the plan review
 ==============================

@@ -2,9 +2,9 @@
 .. interface.rst  Port and register behaviour of the block
 .. ===========================================================================
 
-=============================
+==============================
 Copperhead-CSU Interface Guide
-=============================
+==============================
 
 1. Interfaces
 =============

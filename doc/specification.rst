@@ -180,7 +180,7 @@ planes:
 A face that is not culled gets a clip record when some but not all vertices
 have d < n (the triangle crosses the near plane), or when a vertex lies
 outside the guard band. A vertex with d >= n lies inside the guard band when
-both |u| and |v| are strictly less than d * 2^(15 - F), where F is the
+both ``|u|`` and ``|v|`` are strictly less than d * 2^(15 - F), where F is the
 programmed face size exponent (S = 2^F). The test is exact: it compares the
 magnitude's bit pattern with d's bit pattern plus (15 - F) in the exponent
 field, and a sum that reaches the infinity pattern counts as inside. The
@@ -595,6 +595,48 @@ Macro read to the emitter queues               registered at the face, then a tw
 
 Hold is checked at FF with 8 ps of uncertainty. Each macro input needs about
 one hold buffer at FF.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The block is a 2:1 rectangle with its long edge south. The outline is sized
+for 63% starting utilisation with the macros counted, from the synthesised
+netlist's cell area, and is frozen with the RTL. Routing uses M1 to M7, the
+supply straps end on M7, and the block's supply pins are its M7 straps.
+
+The outline at RTL freeze is derived in the table below.
+
+===========================================  ==============
+Item                                         Value
+===========================================  ==============
+Standard-cell area after synthesis           19,493 um2
+SRAM area, 17 macros                         19,844 um2
+Core at 63%                                  349.92 x 174.96 um
+Die, with a 1.08 um margin                   352.08 x 177.12 um (62,361 um2)
+===========================================  ==============
+
+9.2 Arrangement
+---------------
+
+With one lane the caches take two rows of three face pairs along the north
+edge, east of x = 97 um. A face pair is the face's two cache macros with
+their pin edges facing a channel of 16.4 um, which holds the face's write
+select, landing register and read register. Macro A of each face is
+mirrored so that its pins face east, and macro B keeps its pins west.
+
+The five triangle-buffer macros stand in a row just north of the triangle
+pins at the south-west, in pairs whose pin edges face shared channels. The
+classifiers, dispatcher and register file fill the west column between the
+buffer and the caches, and the lane and the emitter take the band under the
+caches, with the emitter beside the record pins at the south-east.
+
+Macros are placed by script from queries on their instance names, on a
+0.432 x 2.16 um grid common to the sites, rows and tracks, with a halo of
+1.08 um. Rows shorter than 14 um beside a macro are left out, because they
+cannot hold taps.
 
 10. Clocks, power and test
 ==========================
