@@ -13,13 +13,95 @@ The block has two wide valid/ready ports on ``clk``, a register port on
 ``clk_reg``, two asynchronous resets and the scan ports. The triangle port
 takes one triangle a cycle at most, and the record port gives one record a
 cycle at most. Every rule that a testbench needs to check the block from its
-ports is given here or in the formats of ``doc/specification.rst``
-(triangle word, record format, register map and arithmetic).
+ports is given here. The arithmetic that produces each record field is
+given in section 4 of the specification, ``doc/specification.rst``.
 
-2. Triangle port
+2. Ports
+========
+
+
+The port list below is complete. Every port but the two resets is
+synchronous to the clock named in its row.
+
+==============  ===  =====  =========  ==============================================
+Port            Dir  Width  Clock      Function
+==============  ===  =====  =========  ==============================================
+``clk``         in   1                 core clock
+``rst_n``       in   1      async      core reset, active low
+``tri_valid``   in   1      clk        triangle offered
+``tri_ready``   out  1      clk        triangle taken when both are high
+``tri_data``    in   320    clk        triangle, section 2.1
+``rec_valid``   out  1      clk        record offered
+``rec_ready``   in   1      clk        record taken when both are high
+``rec_data``    out  512    clk        record, section 4.3, registered
+``clk_reg``     in   1                 register clock
+``rst_reg_n``   in   1      async      register-port reset, active low
+``reg_req``     in   1      clk_reg    register request, one cycle
+``reg_write``   in   1      clk_reg    1 write, 0 read
+``reg_addr``    in   8      clk_reg    register address
+``reg_wdata``   in   32     clk_reg    write data
+``reg_ack``     out  1      clk_reg    acknowledge, one cycle
+``reg_rdata``   out  32     clk_reg    read data, valid with ``reg_ack``
+``scan_en``     in   1                 scan shift enable, 0 in functional mode
+``test_mode``   in   1                 1 in scan test, 0 in functional mode
+``scan_in``     in   16                scan chain inputs, one a chain
+``scan_out``    out  16                scan chain outputs, one a chain
+==============  ===  =====  =========  ==============================================
+
+2.1 Triangle word
+-----------------
+
+A triangle is three vertices relative to the cube centre, its primitive ID
+and its cull mode, packed as follows.
+
+=============  ==========================================
+Bits           Field
+=============  ==========================================
+[31:0]         v0.x, FP32
+[63:32]        v0.y
+[95:64]        v0.z
+[127:96]       v1.x
+[159:128]      v1.y
+[191:160]      v1.z
+[223:192]      v2.x
+[255:224]      v2.y
+[287:256]      v2.z
+[317:288]      primitive ID, 30 bits
+[319:318]      cull mode
+=============  ==========================================
+
+The cull mode applies to the triangle's winding as seen on each face.
+
+=====  ====================================================
+Mode   Setups culled
+=====  ====================================================
+0      none but degenerate ones
+1      negative area (clockwise in face pixel coordinates)
+2      positive area
+3      every setup
+=====  ====================================================
+
+A setup whose area is zero is always culled. The cull mode applies to setups
+only, so a clip record is sent in every mode. ``DROP_COUNT`` counts a
+triangle that the classifiers remove from every face, and ``CULL_COUNT``
+counts each setup culled by area, whatever the mode.
+
+2.2 Handshakes
+--------------
+
+Both wide ports are valid/ready ports. A transfer takes place at a rising
+edge of ``clk`` at which valid and ready are both high. ``tri_valid`` must not
+depend on ``tri_ready``, and ``tri_data`` must be held while ``tri_valid`` is
+high and ``tri_ready`` is low. ``rec_valid`` and ``rec_data`` are held by the
+block until the record is taken, and ``rec_valid`` never falls without a
+transfer, except in reset.
+
+The register port is described in section 5.
+
+3. Triangle port
 ================
 
-2.1 Transfer
+3.1 Transfer
 ------------
 
 A triangle is taken at a rising edge of ``clk`` at which ``tri_valid`` and
@@ -34,7 +116,7 @@ cases:
 * the triangle buffer has no free entry after counting the triangles already
   taken.
 
-2.2 Throughput
+3.2 Throughput
 --------------
 
 With ``rec_ready`` high and records spread evenly over the faces, the block
@@ -43,10 +125,10 @@ that the triangles reach (``NUM_LANES`` face setups a cycle). A triangle
 that reaches k faces occupies the dispatcher for ceil(k / ``NUM_LANES``)
 cycles when every face holds a credit.
 
-3. Record port
+4. Record port
 ==============
 
-3.1 Transfer
+4.1 Transfer
 ------------
 
 A record is taken at a rising edge of ``clk`` at which ``rec_valid`` and
@@ -54,7 +136,7 @@ A record is taken at a rising edge of ``clk`` at which ``rec_valid`` and
 ``rec_data`` hold until the record is taken. ``rec_valid`` falls without a
 transfer only when the core enters reset.
 
-3.2 Order
+4.2 Order
 ---------
 
 The records of one face leave in primitive order, which is the order in
@@ -69,7 +151,70 @@ Records can therefore wait in the caches until one of these happens. A user
 that needs every record of a frame sends a flush after the frame's last
 triangle.
 
-3.3 Back-pressure
+
+4.3 Setup record
+----------------
+
+A setup record carries the face pixel coordinates of the first vertex, three
+edges, a bounding box and two planes.
+
+=============  ===================================================
+Bits           Field
+=============  ===================================================
+[23:0]         X0, signed 16.8
+[47:24]        Y0, signed 16.8
+[71:48]        A0, signed 16.8
+[95:72]        B0
+[119:96]       A1
+[143:120]      B1
+[167:144]      A2
+[191:168]      B2
+[207:192]      xmin, signed integer pixels
+[223:208]      xmax
+[239:224]      ymin
+[255:240]      ymax
+[287:256]      w0, FP32
+[319:288]      wdx
+[351:320]      wdy
+[383:352]      z0
+[415:384]      zdx
+[447:416]      zdy
+[477:448]      primitive ID
+[480:478]      face, 0 to 5
+[481]          0, setup record
+[482]          1 when the area is negative
+[511:483]      0
+=============  ===================================================
+
+Edge i runs from vertex i + 1 to vertex i + 2. Its equation is
+E_i(x, y) = A_i * (x - X_{i+1}) + B_i * (y - Y_{i+1}), and the rasterizer
+recovers X1 = X0 + B2, Y1 = Y0 - A2, X2 = X0 - B1 and Y2 = Y0 + A1 from the
+record.
+
+4.4 Clip record
+---------------
+
+A clip record names the triangle and the face, and a clipper fetches the
+triangle again by its primitive ID. It has the following fields.
+
+=============  ===================================================
+Bits           Field
+=============  ===================================================
+[447:0]        0
+[477:448]      primitive ID
+[480:478]      face
+[481]          1, clip record
+[511:482]      0
+=============  ===================================================
+
+4.5 Bounding box
+----------------
+
+The bounding box is in whole pixels and is clamped to the face.
+xmin = clamp(floor(min(X_i) / 256), -S/2, S/2) and
+xmax = clamp(ceil(max(X_i) / 256), -S/2, S/2), and the same for y.
+
+4.6 Back-pressure
 -----------------
 
 ``rec_ready`` may be low for any number of cycles. The caches then fill, the
@@ -78,17 +223,22 @@ the triangle buffer is full. No record is lost or reordered. Back-pressure
 alone never closes a batch, because the idle timer counts only while the
 pipeline is empty.
 
-4. Register port
+5. Register port
 ================
 
-4.1 Transfer
+5.1 Transfer
 ------------
 
-The request, acknowledge and data timing is given in section 6.1 of the
-specification. The acknowledge comes exactly two ``clk_reg`` cycles after
-every request that is not ignored, for reads and writes alike.
+A register access is a one-cycle request on ``clk_reg``: ``reg_req`` high with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` valid in that cycle. Two cycles
+later ``reg_ack`` is high for one cycle, with ``reg_rdata`` holding the read
+data (0 for a write). A new request may follow in the cycle after
+``reg_ack``. A request made in the two cycles between a request and its
+acknowledge is ignored and gets no acknowledge. While the register domain is
+in reset, requests are ignored and ``reg_ack`` stays low. ``reg_rdata`` is 0
+in every cycle without a read acknowledge.
 
-4.2 Configuration writes
+5.2 Configuration writes
 ------------------------
 
 A configuration write is acknowledged as soon as the register holds the new
@@ -99,7 +249,49 @@ needs the new value. Triangles taken before the configuration was applied
 use the old value, whatever the order of the register write and the
 triangle transfer.
 
-5. Requests that meet
+5.3 Register map
+----------------
+
+Addresses are word addresses. Reads of unlisted addresses return 0 and
+writes to them, or to read-only registers, are ignored. Every write to a
+configuration register (0x01 to 0x04) sets ``STATUS.pending``.
+
+=======  ===============  ====  ============  ==============================================
+Address  Name             Type  Reset         Function
+=======  ===============  ====  ============  ==============================================
+0x00     ``ID``           RO    0x43535501    block identity and revision
+0x01     ``CTRL``         RW    0x00000001    bit 0 enable, bit 1 flush
+0x02     ``NEAR``         RW    0x3DCCCCCD    near distance n, FP32 (0.1)
+0x03     ``FACE_SIZE``    RW    0x0000000A    face size exponent F, bits [3:0]
+0x04     ``IDLE_TIME``    RW    0x00000100    idle close time in ``clk`` cycles, bits [15:0]
+0x05     ``STATUS``       RO    0x00000000    bit 0 pending
+0x08     ``TRI_COUNT``    RO    0             triangles accepted
+0x09     ``REC_COUNT``    RO    0             records sent
+0x0A     ``DROP_COUNT``   RO    0             triangles that reached no face
+0x0B     ``CLIP_COUNT``   RO    0             clip records made
+0x0C     ``CULL_COUNT``   RO    0             setups culled by area
+=======  ===============  ====  ============  ==============================================
+
+``CTRL.enable`` at 0 holds ``tri_ready`` low once applied. Writing 1 to
+``CTRL.flush`` requests a flush; the bit reads 1 until the core has applied
+that flush, and writing 0 has no effect on a pending flush. ``NEAR`` stores
+bits [30:0] of the written value with the sign bit cleared, and a written
+exponent of 0 is stored as 0x00800000, so n is always a positive normal
+number. ``FACE_SIZE`` takes bits [3:0] of a written value and clamps them
+to the range 4 to 12 (S = 16 to 4096). ``IDLE_TIME`` of 0 disables the idle close.
+
+``STATUS.pending`` is set by every configuration write and cleared when the
+core has applied a snapshot taken after the last write. Software that needs
+a new configuration to apply to the next triangle waits for ``pending`` to
+read 0 before it offers that triangle.
+
+The counters are 32 bits and wrap. They count in the core and are copied to
+the register domain by a handshake that repeats every few ``clk_reg``
+cycles. A read returns the latest copy, which is at most 2 us old, never
+decreases between resets of either domain, and equals the core's count once
+the core has been idle for 1 us.
+
+6. Requests that meet
 =====================
 
 The table below gives the outcome wherever two requests meet on one
@@ -151,7 +343,7 @@ register, one cache or one port.
        the core asks for the configuration again. After ``rst_reg_n`` alone
        the register domain sends its defaults.
 
-6. Resets as seen at the ports
+7. Resets as seen at the ports
 ==============================
 
 While the core is in reset, ``tri_ready`` and ``rec_valid`` are low. While
@@ -159,7 +351,7 @@ the register domain is in reset, ``reg_ack`` is low and requests are
 ignored. The effect of each reset on the contents of the block is given in
 section 7.3 of the specification.
 
-7. Pin order
+8. Pin order
 ============
 
 The triangle and record pins sit on the south edge in the order of the
