@@ -145,7 +145,9 @@ $(FLOW_DIR)/pictures/done: $(FLOW_DIR)/pictures/inputs.sha
 	$(call timed,pictures,for stage in place route; do \
 	    STAGE=pictures PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	    > $(FLOW_DIR)/pictures/$$stage.log 2>&1 || exit 1; done)
+	    > $(FLOW_DIR)/pictures/$$stage.log 2>&1 || exit 1; \
+	    convert $(FLOW_DIR)/pictures/csu_$$stage.png -resize 900x $(FLOW_DIR)/pictures/csu_$${stage}_small.png \
+	    || exit 1; done)
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -164,9 +166,11 @@ signoff-checks: all
 # Records
 # ----------------------------------------------------------------------------
 
-# Appends the figures of the stages on disk to runs/runs.csv.
-runs:
+# Appends the figures of the stages on disk to runs/runs.csv and copies the
+# small placement picture to runs/.
+runs: pictures
 	@tclsh flow/run_table.tcl $(FLOW_DIR) runs/runs.csv "$(RUN_NAME)"
+	@cp $(FLOW_DIR)/pictures/csu_place_small.png runs/csu_place.png
 
 clean:
 	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)

@@ -18,7 +18,7 @@ def main(def_file, gds_file):
     options = technology.load_layout_options
     lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEF"].split() + os.environ["MACRO_LEF"].split()
     options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
-    options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.macro_resolution_mode = 2
 
     layout = db.Layout()
     layout.read(def_file, options)

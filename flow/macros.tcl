@@ -12,6 +12,10 @@ proc put_macro {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+
 proc master_size {inst} {
     set master [$inst getMaster]
     set unit [[ord::get_db_block] getDbUnitsPerMicron]
@@ -49,7 +53,7 @@ if {$::env(NUM_LANES) == 1} {
 }
 
 set cache_block_width [expr {$pair_columns * $pair_width + ($pair_columns - 1) * $macro_gap}]
-set cache_block_x     [snap [expr {$core_ux - $cache_block_width}] 0.432]
+set cache_block_x     [snap [expr {$core_ux - $cache_block_width - 0.432}] 0.432]
 set cache_block_y     $core_uy
 
 dict for {face halves} $faces {
@@ -57,7 +61,7 @@ dict for {face halves} $faces {
     set column [expr {$face % $pair_columns}]
     set pair_x [expr {$cache_block_x + $column * ($pair_width + $macro_gap)}]
     set x_a    [snap $pair_x 0.432]
-    set x_b    [snap [expr {$pair_x + $cache_width + $::env(FACE_CHANNEL)}] 0.432]
+    set x_b    [snap_up [expr {$x_a + $cache_width + $::env(FACE_CHANNEL)}] 0.432]
     set y      [snap [expr {$core_uy - ($row + 1) * $cache_height - $row * $macro_gap}] 2.16]
     put_macro [dict get $halves a] $x_a $y MY
     put_macro [dict get $halves b] $x_b $y R0
@@ -87,7 +91,7 @@ set buffer_x [snap [expr {$core_lx + $::env(BUFFER_OFFSET_X)}] 0.432]
 set buffer_y [snap [expr {$core_ly + $::env(BUFFER_OFFSET_Y)}] 2.16]
 set cursor $buffer_x
 foreach bank [lsort -integer [dict keys $banks]] {
-    set x [snap $cursor 0.432]
+    set x [snap_up $cursor 0.432]
     if {$bank % 2 == 0} {
         put_macro [dict get $banks $bank] $x $buffer_y MY
         set cursor [expr {$x + $bank_width + $::env(BUFFER_CHANNEL)}]
@@ -98,8 +102,13 @@ foreach bank [lsort -integer [dict keys $banks]] {
 }
 set buffer_end [expr {min($cursor, $x + $bank_width + $::env(BUFFER_CHANNEL))}]
 
+set core_box [[ord::get_db_block] getCoreArea]
 foreach inst [concat $cache_macros $buffer_macros] {
     set box [$inst getBBox]
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+        [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+        error "macros: [$inst getName] lies outside the core"
+    }
     puts [format "macro %-48s %-18s %s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
         [$inst getOrient] [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}]]
 }
