@@ -146,7 +146,7 @@ $(FLOW_DIR)/pictures/done: $(FLOW_DIR)/pictures/inputs.sha
 	    STAGE=pictures PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    > $(FLOW_DIR)/pictures/$$stage.log 2>&1 || exit 1; \
-	    convert $(FLOW_DIR)/pictures/csu_$$stage.png -resize 900x $(FLOW_DIR)/pictures/csu_$${stage}_small.png \
+	    convert $(FLOW_DIR)/pictures/csu_$$stage.png -resize 800x -colors 32 $(FLOW_DIR)/pictures/csu_$${stage}_small.png \
 	    || exit 1; done)
 	@touch $@
 

@@ -1,0 +1,6 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
+2a,36bf792,cts,-117.6,-134460.6,0.3,-,-,275203,43054.3
+2b,36bf792,route,-128.2,-84414.2,-156.0,0,0,241664,39116.2
+2c,36bf792,cts,-57.9,-38986.8,0.7,-,-,260613,40434.6
+2d,80f4fb4,final,-46.6,-9386.6,5.1,0,0,156121,25625.1
+2e,bd0aa6e,final,-63.8,-31177.0,6.7,0,0,152589,25233.7
