@@ -55,7 +55,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $output/stages
 
 write_netlist -flat -paths $output/csu.v
 write_register_record -flat $output/registers.tsv

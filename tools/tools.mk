@@ -25,3 +25,21 @@ run_synthesis = SYNTH_TOP='$(DESIGN_TOP)' SYNTH_SOURCES='$(RTL_SOURCES)' \
 
 # $(call run_layout,script,log): the script is plain OpenROAD Tcl.
 run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(call run_equivalence,folder,netlist,log): proves the netlist against a
+# reference of the RTL. The checker refuses paths through links and inputs in
+# its working folder, so it runs in the real folder with inputs in in/. The
+# reference outputs of both designs are given by gatesyn's reference writer.
+comma := ,
+run_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
+                  cp $(2) $(1)/in/net.v && cp -r $(FLOW_DIR)/synth/stages $(1)/in/stages && \
+                  $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(foreach p,$(DESIGN_PARAMETERS),-G $(p)) \
+                      $(foreach lib,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) \
+                      -o $(1)/in/ref.v $(RTL_SOURCES) > $(3) 2>&1 && \
+                  sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBERTY) $(MACRO_LIBERTY),'$(lib)'))|" \
+                      -e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml > $(1)/job.yaml && \
+                  cd $(1) && $(EQUIV_TOOL) --config job.yaml >> $(3) 2>&1
