@@ -16,10 +16,10 @@ include tools/tools.mk
 
 RTL_SOURCES = $(filter %_pkg.sv,$(VERILOG_FILES)) $(filter-out %_pkg.sv,$(VERILOG_FILES))
 
-.PHONY: all ci signoff signoff-checks synth floorplan place cts route final views pictures units runs clean FORCE
+.PHONY: all ci signoff signoff-checks synth floorplan place cts route final views pictures equivalence runs clean FORCE
 
 all: final views pictures
-ci: route
+ci: route equivalence
 signoff: all signoff-checks
 
 # ----------------------------------------------------------------------------
@@ -148,6 +148,18 @@ $(FLOW_DIR)/pictures/done: $(FLOW_DIR)/pictures/inputs.sha
 	    > $(FLOW_DIR)/pictures/$$stage.log 2>&1 || exit 1; \
 	    convert $(FLOW_DIR)/pictures/csu_$$stage.png -resize 800x -colors 32 $(FLOW_DIR)/pictures/csu_$${stage}_small.png \
 	    || exit 1; done)
+	@touch $@
+
+# Proof of the synthesized netlist against the RTL
+EQUIV_DIR = $(shell mkdir -p $(FLOW_DIR) && realpath $(FLOW_DIR))/equivalence
+
+equivalence: $(FLOW_DIR)/equivalence/done
+
+$(FLOW_DIR)/equivalence/inputs.sha: FORCE $(FLOW_DIR)/synth/done
+	$(call stamp,$@,$(FLOW_DIR)/synth/csu.v $(RTL_SOURCES) tools/equivalence.yaml tools/tools.mk,)
+
+$(FLOW_DIR)/equivalence/done: $(FLOW_DIR)/equivalence/inputs.sha
+	$(call timed,equivalence,$(call run_equivalence,$(EQUIV_DIR)/work,$(FLOW_DIR)/synth/csu.v,$(EQUIV_DIR)/equivalence.log))
 	@touch $@
 
 # ----------------------------------------------------------------------------

@@ -34,5 +34,11 @@ check_antennas -report_file $stage_dir/antenna.rpt
 check_placement
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_stage [list drc_markers [drc_count $stage_dir/drc.rpt]]
+set markers [drc_count $stage_dir/drc.rpt]
+report_stage [list drc_markers $markers]
 save_stage
+
+# A routed block with router markers is no result for the later stages.
+if {$markers > 0} {
+    error "route: $markers router markers left, see $stage_dir/drc.rpt"
+}
