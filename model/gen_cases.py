@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(1, os.path.dirname(os.path.abspath(__file__)))
 
+import csu_fp as fp
 import csu_model as model
 from csu_model import CLIP, CULL, NONE, SETUP, NUM_FACES
 
@@ -438,6 +439,179 @@ def make_reconfig():
 
 
 # ---------------------------------------------------------------------------
+# bounds
+# ---------------------------------------------------------------------------
+
+# Products within this fraction of a last place of their rounding point
+TIE_WINDOW = 2.0 ** -12
+
+
+def product_offset(a, b):
+    # Signed distance of the exact product from its rounding point, in last places
+    product = ((a & 0x7FFFFF) | 0x800000) * ((b & 0x7FFFFF) | 0x800000)
+    shift = product.bit_length() - 24
+    remainder = product & ((1 << shift) - 1)
+    return (remainder - (1 << (shift - 1))) / float(1 << shift)
+
+
+def normal(a):
+    return 0 < (a >> 23) & 0xFF < 0xFF
+
+
+def near_tie(a, b):
+    return normal(a) and normal(b) and abs(product_offset(a, b)) <= TIE_WINDOW
+
+
+def other_rounding(a, b):
+    # The product rounded the other way, one place up or down in magnitude
+    result = fp.fmul(a, b)
+    product = ((a & 0x7FFFFF) | 0x800000) * ((b & 0x7FFFFF) | 0x800000)
+    shift = product.bit_length() - 24
+    remainder = product & ((1 << shift) - 1)
+    half = 1 << (shift - 1)
+    down = remainder < half or (remainder == half and not (product >> shift) & 1)
+    return result + 1 if down else result - 1
+
+
+def slope_operands(frame, face_exp):
+    # Operands of the two plane slope products, which reach the record as
+    # they are rounded
+    u, v, d = frame[0::3], frame[1::3], frame[2::3]
+    w = [fp.recip(depth) for depth in d]
+    x = [fp.tofix(fp.fmul(u[i], w[i]), face_exp) for i in range(3)]
+    y = [fp.tofix(fp.fmul(v[i], w[i]), face_exp) for i in range(3)]
+    dx1, dy1, dx2, dy2 = x[1] - x[0], y[1] - y[0], x[2] - x[0], y[2] - y[0]
+    area = dx1 * dy2 - dx2 * dy1
+    if area == 0:
+        return None
+    r = fp.recip(fp.scale(fp.itof(area), -16))
+    g1, g2 = fp.fsub(w[1], w[0]), fp.fsub(w[2], w[0])
+    fx1, fy1, fx2, fy2 = (fp.scale(fp.itof(k), -8) for k in (dx1, dy1, dx2, dy2))
+    num_x = fp.fsub(fp.fmul(g1, fy2), fp.fmul(g2, fy1))
+    num_y = fp.fsub(fp.fmul(g2, fx1), fp.fmul(g1, fx2))
+    return {'wdx': (num_x, r), 'wdy': (num_y, r)}
+
+
+def behind_side_triangle(rng, face, behind, plane, beyond):
+    # Every vertex past one side plane, one of them behind the eye (d < 0),
+    # where u > d holds for any u above -|d|. With beyond false the vertex
+    # behind the eye is not past the plane, so the face is clipped instead.
+    frames = []
+    for index in range(3):
+        if index == behind:
+            depth = random_depth(rng, 0.2, 5.0)
+            if beyond:
+                side = depth * rng.uniform(0.05, 0.95) * rng.choice((-1.0, 1.0))
+            else:
+                side = -depth * rng.uniform(1.05, 3.0)
+            frames.append((side, depth * rng.uniform(-0.5, 0.5), -depth))
+        else:
+            depth = random_depth(rng, 0.5, 20.0)
+            frames.append((depth * rng.uniform(1.1, 3.0), depth * rng.uniform(-0.5, 0.5), depth))
+    flip = -1.0 if plane & 1 else 1.0
+    frames = [(flip * side, other, depth) for side, other, depth in frames]
+    if plane >= 2:
+        frames = [(other, side, depth) for side, other, depth in frames]
+    return to_bits([from_frame(face, frame) for frame in frames])
+
+
+def box_edge_triangle(rng, face, field, order):
+    # One vertex exactly on a pixel boundary and one a fraction of a pixel
+    # past it, with d a power of two so that X and Y are exact. Field 0 to 3
+    # is xmin, xmax, ymin, ymax, and order gives the vertex of each role.
+    half = 1 << (model.DEFAULT_FACE_SIZE - 1)
+    pixel = rng.choice((0, 1, -1, half, -half, rng.randrange(-half + 1, half)))
+    past = rng.choice((1, 2, 16, 31, 32, rng.randrange(1, 256)))
+    direction = 1 if field & 1 else -1
+    main = [256 * pixel, 256 * pixel + direction * past,
+            256 * pixel - direction * 256 * rng.uniform(1.0, 100.0)]
+    other = [rng.randrange(-256 * half, 256 * half) for role in range(3)]
+    while len(set(other)) < 3:
+        other = [rng.randrange(-256 * half, 256 * half) for role in range(3)]
+    scale = 2.0 ** -(model.DEFAULT_FACE_SIZE + 7)
+    vertices = [None] * 3
+    for role, index in enumerate(order):
+        depth = 2.0 ** rng.randrange(-1, 6)
+        x, y = int(main[role]), other[role]
+        if field >= 2:
+            x, y = y, x
+        vertices[index] = from_frame(face, (x * depth * scale, y * depth * scale, depth))
+    return to_bits(vertices)
+
+
+def tie_coordinate_triangle(case, rng, face, vertex, axis):
+    # u or v of one vertex with its product by w = 1/d next to a rounding
+    # point, where rounding the other way changes X or Y
+    while True:
+        depth = bits(random_depth(rng, 0.5, 50.0))
+        w = fp.recip(depth)
+        ratio = 0.25 * (124.0 ** rng.random()) * rng.choice((-1.0, 1.0))
+        coordinate = bits(ratio * model.decode_value(depth))
+        if not near_tie(coordinate, w):
+            continue
+        product = fp.fmul(coordinate, w)
+        if fp.tofix(product, case.face_exp) == fp.tofix(other_rounding(coordinate, w), case.face_exp):
+            continue
+        other = bits(rng.uniform(-0.5, 0.5) * model.decode_value(depth))
+        frame = (coordinate, other, depth) if axis == 0 else (other, coordinate, depth)
+        size = pixel_size(rng, case.face_exp, 2.0, 60.0)
+        rest = face_triangle(rng, face, inner_centre(rng, size), size, random_depth(rng))
+        vertices = list(rest)
+        vertices[vertex] = from_frame_bits(face, frame)
+        word, outcome = case.trial(vertices)
+        if outcome.outcomes[face] == SETUP:
+            return word, outcome
+
+
+def make_bounds():
+    rng = random.Random(1008)
+    case = Case('bounds', prim_base=0x0800000)
+
+    # Side planes with a vertex behind the eye
+    for face in range(NUM_FACES):
+        for behind in range(3):
+            for plane in range(4):
+                for beyond in (True, False):
+                    case.add(behind_side_triangle(rng, face, behind, plane, beyond))
+
+    # Bounding box edges in every role order
+    orders = [(0, 1, 2), (0, 2, 1), (1, 0, 2), (1, 2, 0), (2, 0, 1), (2, 1, 0)]
+    for face in range(NUM_FACES):
+        for field in range(4):
+            for order in orders:
+                case.add(box_edge_triangle(rng, face, field, order))
+
+    # X and Y next to a rounding point, for each vertex and axis
+    for index in range(144):
+        case.accept(*tie_coordinate_triangle(case, rng, index % NUM_FACES,
+                                             (index // 2) % 3, index % 2))
+
+    # Slopes next to a rounding point. The depth products are left out,
+    # because the default NEAR mantissa keeps them about 0.025 of a last
+    # place or more from their rounding points.
+    wanted = {'wdx': 32, 'wdy': 32}
+    while any(wanted.values()):
+        face = rng.randrange(NUM_FACES)
+        size = pixel_size(rng, case.face_exp, 2.0, 200.0)
+        vertices = face_triangle(rng, face, inner_centre(rng, size), size, random_depth(rng))
+        frame = tuple(coordinate for vertex in vertices
+                      for coordinate in model.face_frame(face, vertex))
+        operands = slope_operands(frame, case.face_exp)
+        if operands is None:
+            continue
+        hits = [name for name, count in wanted.items() if count and near_tie(*operands[name])]
+        if not hits:
+            continue
+        word, outcome = case.trial(vertices)
+        if outcome.outcomes[face] != SETUP:
+            continue
+        case.accept(word, outcome)
+        for name in hits:
+            wanted[name] -= 1
+    return case
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -449,6 +623,7 @@ BUILDERS = {
     'guard_small': lambda: make_guard('guard_small', 4, NEAR_HALF, 1005, 0x0500000),
     'guard_large': lambda: make_guard('guard_large', 12, NEAR_2E_3, 1006, 0x0600000),
     'reconfig':    make_reconfig,
+    'bounds':      make_bounds,
 }
 
 
