@@ -612,6 +612,45 @@ def make_bounds():
 
 
 # ---------------------------------------------------------------------------
+# extremes
+# ---------------------------------------------------------------------------
+
+
+def extreme_depth(rng, kind):
+    if kind == 'tiny':
+        return 2.0 ** -rng.uniform(60.0, 125.0)
+    if kind == 'huge':
+        return 2.0 ** rng.uniform(100.0, 127.9)
+    return random_depth(rng, 0.5, 100.0)
+
+
+def make_extremes():
+    # NEAR at the smallest normal number lets depths span the whole exponent
+    # range, so that w, the gradients and the depth plane overflow to
+    # infinity, turn NaN or flush to zero.
+    rng = random.Random(1009)
+    case = Case('extremes', near=0x00800000, face_exp=12, prim_base=0x0900000)
+    kinds = ('tiny', 'tiny', 'normal', 'huge')
+    while len(case.words) < 300:
+        face = rng.randrange(NUM_FACES)
+        frames = []
+        for corner in range(3):
+            depth = extreme_depth(rng, rng.choice(kinds))
+            frames.append((depth * rng.uniform(-0.9, 0.9), depth * rng.uniform(-0.9, 0.9), depth))
+        case.add(to_bits([from_frame(face, frame) for frame in frames]), rng.randrange(3))
+
+    # d of exactly 2^127, whose reciprocal flushes to zero, and the largest d
+    for face in range(NUM_FACES):
+        for depth in (0x7F000000, 0x7F7FFFFF):
+            frame = (bits(rng.uniform(-0.9, 0.9) * model.decode_value(depth)),
+                     bits(rng.uniform(-0.9, 0.9) * model.decode_value(depth)), depth)
+            rest = [from_frame(face, (rng.uniform(-0.5, 0.5) * depth, rng.uniform(-0.5, 0.5) * depth,
+                                      depth)) for depth in (1.0, 1e-30)]
+            case.add([from_frame_bits(face, frame)] + to_bits(rest))
+    return case
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -624,6 +663,7 @@ BUILDERS = {
     'guard_large': lambda: make_guard('guard_large', 12, NEAR_2E_3, 1006, 0x0600000),
     'reconfig':    make_reconfig,
     'bounds':      make_bounds,
+    'extremes':    make_extremes,
 }
 
 
