@@ -11,7 +11,7 @@ module csu_fp_mul (
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 0: classes, exponent sum, Booth rows reduced to three
+  // Stage 0: classes, exponent sum, Booth rows reduced to four
   // ---------------------------------------------------------------------------
 
   logic a_zero, a_inf, a_nan, b_zero, b_inf, b_nan;
@@ -27,7 +27,7 @@ module csu_fp_mul (
   logic [24:0] mant_a [1];
   logic [38:0] digits_b [1];
   logic [47:0] booth [14];
-  logic [47:0] partial [3];
+  logic [47:0] partial [4];
 
   assign mant_a[0] = {2'b01, a[22:0]};
   assign digits_b[0] = csu_lane_pkg::booth_digits({2'b01, b[22:0]});
@@ -36,13 +36,13 @@ module csu_fp_mul (
     .a (mant_a), .digits (digits_b), .negate (1'b0), .rows (booth)
   );
 
-  csu_csa_tree #(.IN_ROWS (14), .LEVELS (5), .OUT_ROWS (3)) u_tree_0 (
+  csu_csa_tree #(.IN_ROWS (14), .LEVELS (4), .OUT_ROWS (4)) u_tree_0 (
     .rows_in (booth), .rows_out (partial)
   );
 
   logic              sign_0, nan_0, inf_0, zero_0;
   logic signed [9:0] exp_0;
-  logic [47:0]       partial_0 [3];
+  logic [47:0]       partial_0 [4];
 
   always_ff @(posedge stage_clk[0]) begin
     sign_0    <= a[31] ^ b[31];
@@ -54,48 +54,47 @@ module csu_fp_mul (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1: two rows, added in halves with the high half chosen by the carry
+  // Stage 1: two rows, low half added, round and sticky bits below it
   // ---------------------------------------------------------------------------
 
   logic [47:0] pair [2];
   logic [24:0] low_sum;
   logic        low_zero;
-  logic [23:0] high_plain, high_one;
 
-  csu_csa_tree #(.IN_ROWS (3), .LEVELS (1), .OUT_ROWS (2)) u_tree_1 (
+  csu_csa_tree #(.IN_ROWS (4), .LEVELS (2), .OUT_ROWS (2)) u_tree_1 (
     .rows_in (partial_0), .rows_out (pair)
   );
 
   // Bits [21:0] of the product are zero exactly when the two rows' low bits
   // add to zero, which is found without the carry chain.
-  assign low_sum    = {1'b0, pair[0][23:0]} + {1'b0, pair[1][23:0]};
-  assign low_zero   = ((pair[0][21:0] ^ pair[1][21:0]) == {pair[0][20:0] | pair[1][20:0], 1'b0});
-  assign high_plain = pair[0][47:24] + pair[1][47:24];
-  assign high_one   = pair[0][47:24] + pair[1][47:24] + 24'd1;
+  assign low_sum  = {1'b0, pair[0][23:0]} + {1'b0, pair[1][23:0]};
+  assign low_zero = ((pair[0][21:0] ^ pair[1][21:0]) == {pair[0][20:0] | pair[1][20:0], 1'b0});
 
-  logic              sign_1, nan_1, inf_1, zero_1, sticky_1;
+  logic              sign_1, nan_1, inf_1, zero_1, carry_1, sticky_1;
   logic [7:0]        field_1 [3];     // biased exponent for a rise of 0, 1, 2
   logic [2:0]        under_1, over_1;
   logic [1:0]        round_1;
-  logic [23:0]       high_1;
+  logic [23:0]       high_sum_1, high_carry_1;
 
   always_ff @(posedge stage_clk[1]) begin
-    sign_1   <= sign_0;
-    nan_1    <= nan_0;
-    inf_1    <= inf_0;
-    zero_1   <= zero_0;
+    sign_1       <= sign_0;
+    nan_1        <= nan_0;
+    inf_1        <= inf_0;
+    zero_1       <= zero_0;
     for (int k = 0; k < 3; k++) begin
       field_1[k] <= 8'(exp_0 + 10'sd127 + 10'(k));
       under_1[k] <= (exp_0 + 10'(k) < -10'sd126);
       over_1[k]  <= (exp_0 + 10'(k) > 10'sd127);
     end
-    high_1   <= low_sum[24] ? high_one : high_plain;
-    round_1  <= low_sum[23:22];
-    sticky_1 <= ~low_zero;
+    high_sum_1   <= pair[0][47:24];
+    high_carry_1 <= pair[1][47:24];
+    carry_1      <= low_sum[24];
+    round_1      <= low_sum[23:22];
+    sticky_1     <= ~low_zero;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: round, pack
+  // Stage 2: high half and its increment side by side, round, pack
   // ---------------------------------------------------------------------------
 
   logic [24:0]       high, high_next, rounded;
@@ -104,8 +103,8 @@ module csu_fp_mul (
   logic [31:0]       result;
 
   always_comb begin
-    high      = {1'b0, high_1};
-    high_next = {1'b0, high_1} + 25'd1;
+    high      = {1'b0, high_sum_1} + {1'b0, high_carry_1} + 25'(carry_1);
+    high_next = {1'b0, high_sum_1} + {1'b0, high_carry_1} + 25'(carry_1) + 25'd1;
     top       = high[23];
     if (top) begin
       increment = round_1[1] & (round_1[0] | sticky_1 | high[0]);

@@ -249,12 +249,12 @@ module csu_lane
 
     csu_fp_mul u_mul_x (
       .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
-      .a (w[i]), .b (uv_late[64*i +: 32]), .clear (1'b0), .y (product_x[i])
+      .a (uv_late[64*i +: 32]), .b (w[i]), .clear (1'b0), .y (product_x[i])
     );
 
     csu_fp_mul u_mul_y (
       .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
-      .a (w[i]), .b (uv_late[64*i + 32 +: 32]), .clear (1'b0), .y (product_y[i])
+      .a (uv_late[64*i + 32 +: 32]), .b (w[i]), .clear (1'b0), .y (product_y[i])
     );
 
     csu_tofix u_fix_x (
@@ -428,7 +428,7 @@ module csu_lane
 
     csu_fp_mul u_slope (
       .stage_clk (setup_clk[WD_STAGE:R_STAGE+1]),
-      .a (reciprocal), .b (numerator[R_STAGE][k] ^ {32{1'((R_STAGE - NUM_STAGE) % 2)}}), .clear (1'b0), .y (slope[WD_STAGE][k])
+      .a (numerator[R_STAGE][k] ^ {32{1'((R_STAGE - NUM_STAGE) % 2)}}), .b (reciprocal), .clear (1'b0), .y (slope[WD_STAGE][k])
     );
   end
 
@@ -440,8 +440,8 @@ module csu_lane
 
   csu_fp_mul u_depth_0 (
     .stage_clk ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
-    .a         (w0_depth),
-    .b         (near_q[0]),
+    .a         (near_q[0]),
+    .b         (w0_depth),
     .clear     (clip_q[L-2]),
     .y         (depth[0])
   );
@@ -449,8 +449,8 @@ module csu_lane
   for (genvar k = 0; k < 2; k++) begin : g_depth
     csu_fp_mul u_depth (
       .stage_clk ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
-      .a         (slope[WD_STAGE][k]),
-      .b         (near_q[k + 1]),
+      .a         (near_q[k + 1]),
+      .b         (slope[WD_STAGE][k]),
       .clear     (clip_q[L-2]),
       .y         (depth[k + 1])
     );
