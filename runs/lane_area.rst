@@ -94,3 +94,21 @@ and six carry-save levels). It was not kept.
 * The top-level testbench was run after the clip record change and after the
   multiply change and printed 0 failed. No layout, equivalence check or
   gate-level simulation of the lane was run.
+
+6. Placement and the Multiply Change
+====================================
+
+The block was placed with the narrower multiply. The worst paths at
+placement were the lane's multiply and reciprocal first stages, three FAx1
+levels behind a Booth cell (about 340 ps of full adders), and placed WNS fell
+from -5 ps to -54 ps. The multiply went back to four Booth rows in its first
+stage, which costs about 2,100 cells and restores the margin. A trial
+synthesis with FAx1 barred met the estimate no better (-42 ps against
+-45 ps) and added 11,800 cells, so the adder cell stays.
+
+==================================  ========  =================
+Lane multiply                       Cells     Placed WNS
+==================================  ========  =================
+Four Booth rows in stage one        73,225    -5 ps
+Three Booth rows in stage one       71,089    -54 ps
+==================================  ========  =================
