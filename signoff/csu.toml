@@ -82,3 +82,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=$load"
 from_ns  = "${load}_from_ns"
 to_ns    = "${load}_to_ns"
+
+# ---------------------------------------------------------------------------
+# Coverage exclusions
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "csu_area_to_fp"
+text   = ["y <= zero_0 ? 32'd0"]
+reason = "a zero area is culled in every cull mode, and this stage is clocked only for setups that are not culled"
+
+[[coverage.exclude]]
+module = "csu_recip"
+text   = ["else if (round_4[1]) rounded"]
+reason = "a Newton result below 2^32 never rounds up: of all 2^23 - 1 significands other than 2^23, 63 give such a result and none of them increments (checked with model/csu_fp.py's recip_newton)"
+
+[[coverage.exclude]]
+module = "csu_recip"
+text   = ["if (nan_4) result", "else if (inf_4) result", "else if (zero_4) result"]
+reason = "every operand is a setup's d, which is finite and at least NEAR > 0, or a nonzero area below 2^31, so none is NaN, infinite or zero"
+
+# ---------------------------------------------------------------------------
+# Mutants
+# ---------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "csu_clock_gate"
+reason = "one clock-gate cell, whose gating saves power only: a mutant at its pins either stops the clock, which every run shows, or lets it run free or follow scan_en, which no output shows and which the equivalence and test-pin analyses cannot take up on this design"
