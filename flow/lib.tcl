@@ -43,11 +43,22 @@ proc load_stage {stage {corners {ss ff}}} {
 }
 
 # Functional constraints with the scan controls left free, so that repair
-# also sees the shift paths (hold between neighbours in a chain).
+# also sees the shift paths (hold between neighbours in a chain). Shift mode
+# also times the reset inputs against their clocks' mean arrival, so their
+# hold exception is left out here and hold is repaired on them too.
 proc load_constraints {} {
-    source $::env(SDC_FILE)
+    set channel [open $::env(SDC_FILE)]
+    set text [read $channel]
+    close $channel
+    set reset_hold {set_false_path -hold -from [get_ports {rst_n rst_reg_n}]}
+    if {[string first $reset_hold $text] < 0} {
+        error "constraints: no reset hold exception in $::env(SDC_FILE)"
+    }
+    uplevel #0 [string map [list $reset_hold {}] $text]
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+    set_input_delay -min 0 {*}$::core_edge     [get_ports rst_n]
+    set_input_delay -min 0 {*}$::register_edge [get_ports rst_reg_n]
 }
 
 proc set_layer_parasitics {} {
