@@ -4,3 +4,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 2c,36bf792,cts,-57.9,-38986.8,0.7,-,-,260613,40434.6
 2d,80f4fb4,final,-46.6,-9386.6,5.1,0,0,156121,25625.1
 2e,bd0aa6e,final,-63.8,-31177.0,6.7,0,0,152589,25233.7
+3a,a566d63,final,-70.5,-22516.6,9.3,0,0,155113,25682.3
