@@ -12,9 +12,9 @@ Run 03: Reset Inputs in Shift
 The shift mode times every port against its clock at 50% of 10 ns, the
 reset inputs included. The flow repairs with the functional constraints,
 where both resets carry a hold exception, so no repair saw the hold check
-from ``rst_n`` and ``rst_reg_n`` to the first synchroniser stages. A sign-off
-slack run on the routed layout of run 2e listed them at -2 to -8 ps in
-shift mode.
+from ``rst_n`` and ``rst_reg_n`` to the first synchroniser stages. An
+earlier sign-off run listed them at -2 to -8 ps in shift mode
+(``signoff/pending``).
 
 2. Fix
 ======
@@ -44,8 +44,9 @@ Run     WNS     TNS     Hold WNS  Overflow  DRC  Cells    Area um2
 3a      -70.5   -22517  9.3       0         0    155,113  25,682
 ======  ======  ======  ========  ========  ===  =======  =========
 
-The sign-off slack run on 2e (``--only slack,clocks``) also showed these
-misses, which are open:
+A sign-off run with ``--only slack,clocks`` was made on the routed layout of
+the first try, not on run 3a. Its shift-mode hold list no longer held the
+reset inputs, and it showed these misses:
 
 * ``output_setup/func/SS`` at -136 ps on ``rec_valid``, with 490 of 534
   outputs late by 30 ps on average. ``rec_valid`` is forced low from the
@@ -57,5 +58,6 @@ misses, which are open:
   an SI pin. The flow's estimate left 10 ps there.
 * ``setup/func/SS`` at -85 ps inside the lane's area stage.
 
-The clocks check of that run had not finished when this record was
-written. No sign-off run was made on run 3a.
+The first try's 81 ps miss on the reset bound counts in the setup figure of
+that run. The clocks check did not finish in that run's time. No sign-off
+run was made on run 3a.
