@@ -582,14 +582,14 @@ def make_bounds():
                 case.add(box_edge_triangle(rng, face, field, order))
 
     # X and Y next to a rounding point, for each vertex and axis
-    for index in range(144):
+    for index in range(216):
         case.accept(*tie_coordinate_triangle(case, rng, index % NUM_FACES,
                                              (index // 2) % 3, index % 2))
 
     # Slopes next to a rounding point. The depth products are left out,
     # because the default NEAR mantissa keeps them about 0.025 of a last
     # place or more from their rounding points.
-    wanted = {'wdx': 32, 'wdy': 32}
+    wanted = {'wdx': 64, 'wdy': 64}
     while any(wanted.values()):
         face = rng.randrange(NUM_FACES)
         size = pixel_size(rng, case.face_exp, 2.0, 200.0)
