@@ -151,7 +151,7 @@ $(FLOW_DIR)/pictures/done: $(FLOW_DIR)/pictures/inputs.sha
 	@touch $@
 
 # Proof of the synthesized netlist against the RTL
-EQUIV_DIR = $(shell mkdir -p $(FLOW_DIR) && realpath $(FLOW_DIR))/equivalence
+SYNTH_PROOF_DIR = $(shell mkdir -p $(FLOW_DIR) && realpath $(FLOW_DIR))/equivalence
 
 equivalence: $(FLOW_DIR)/equivalence/done
 
@@ -159,7 +159,7 @@ $(FLOW_DIR)/equivalence/inputs.sha: FORCE $(FLOW_DIR)/synth/done
 	$(call stamp,$@,$(FLOW_DIR)/synth/csu.v $(RTL_SOURCES) tools/equivalence.yaml tools/tools.mk,)
 
 $(FLOW_DIR)/equivalence/done: $(FLOW_DIR)/equivalence/inputs.sha
-	$(call timed,equivalence,$(call run_equivalence,$(EQUIV_DIR)/work,$(FLOW_DIR)/synth/csu.v,$(EQUIV_DIR)/equivalence.log))
+	$(call timed,equivalence,$(call run_equivalence,$(SYNTH_PROOF_DIR)/work,$(FLOW_DIR)/synth/csu.v,$(SYNTH_PROOF_DIR)/equivalence.log))
 	@touch $@
 
 # ----------------------------------------------------------------------------
