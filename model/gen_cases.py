@@ -651,6 +651,21 @@ def make_extremes():
 
 
 # ---------------------------------------------------------------------------
+# depth_ties
+# ---------------------------------------------------------------------------
+
+
+def make_depth_ties():
+    # NEAR of 0.75 has the significand 1.5, so about a third of the depth
+    # products z0, zdx and zdy are exact ties, rounded to even.
+    rng = random.Random(1010)
+    case = Case('depth_ties', near=0x3F400000, face_exp=9, prim_base=0x0A00000)
+    for index in range(200):
+        case.accept(*one_face_triangle(case, rng, index % NUM_FACES, 0.3))
+    return case
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -664,6 +679,7 @@ BUILDERS = {
     'reconfig':    make_reconfig,
     'bounds':      make_bounds,
     'extremes':    make_extremes,
+    'depth_ties':  make_depth_ties,
 }
 
 
