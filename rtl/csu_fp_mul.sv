@@ -2,12 +2,16 @@
 // csu_fp_mul.sv  FP32 multiply in three stages
 // ===========================================================================
 
-module csu_fp_mul (
+module csu_fp_mul #(
+  parameter bit DIGITS_OUT = 1'b0
+) (
   input  logic [2:0]  stage_clk,
   input  logic [31:0] a,
   input  logic [31:0] b,
+  input  logic [38:0] b_digits,     // csu_lane_pkg::booth_digits({2'b01, b[22:0]})
   input  logic        clear,
-  output logic [31:0] y
+  output logic [31:0] y,
+  output logic [38:0] y_digits_n    // complement of the same digits of y
 );
 
   // ---------------------------------------------------------------------------
@@ -26,17 +30,17 @@ module csu_fp_mul (
   // The hidden bit is always set: a zero operand is taken care of by its flag.
   logic [24:0] mant_a [1];
   logic [38:0] digits_b [1];
-  logic [47:0] booth [14];
+  logic [47:0] booth [13];
   logic [47:0] partial [4];
 
   assign mant_a[0] = {2'b01, a[22:0]};
-  assign digits_b[0] = csu_lane_pkg::booth_digits({2'b01, b[22:0]});
+  assign digits_b[0] = b_digits;
 
   csu_booth_rows #(.TERMS (1)) u_rows (
     .a (mant_a), .digits (digits_b), .negate (1'b0), .rows (booth)
   );
 
-  csu_csa_tree #(.IN_ROWS (14), .LEVELS (4), .OUT_ROWS (4)) u_tree_0 (
+  csu_csa_tree #(.IN_ROWS (13), .LEVELS (3), .OUT_ROWS (4)) u_tree_0 (
     .rows_in (booth), .rows_out (partial)
   );
 
@@ -127,6 +131,19 @@ module csu_fp_mul (
 
   always_ff @(posedge stage_clk[2]) begin
     y <= clear ? 32'd0 : result;
+  end
+
+  // Booth digits for a product downstream
+  //
+  // The next multiply reads its digits from this register of its own, so
+  // that neither the digit coding nor the fan-out of y sits in its first
+  // stage. They are stored inverted so that the flops' QN gives them true.
+  if (DIGITS_OUT) begin : g_digits
+    always_ff @(posedge stage_clk[2]) begin
+      y_digits_n <= ~csu_lane_pkg::booth_digits({2'b01, result[22:0]});
+    end
+  end else begin : g_no_digits
+    assign y_digits_n = '1;
   end
 
 endmodule

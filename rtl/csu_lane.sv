@@ -238,23 +238,27 @@ module csu_lane
 
   logic [31:0] product_x [3];
   logic [31:0] product_y [3];
+  logic [38:0] w_digits_n [3][2];
 
   for (genvar i = 0; i < 3; i++) begin : g_vertex
     csu_recip u_recip (
-      .stage_clk (setup_clk[W_STAGE:1]),
-      .a         (frame[96*i + 64 +: 32]),
+      .stage_clk  (setup_clk[W_STAGE:1]),
+      .a          (frame[96*i + 64 +: 32]),
       .seed_index (seed_index[i]),
-      .y         (w[i])
+      .y          (w[i]),
+      .y_digits_n (w_digits_n[i])
     );
 
     csu_fp_mul u_mul_x (
       .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
-      .a (uv_late[64*i +: 32]), .b (w[i]), .clear (1'b0), .y (product_x[i])
+      .a (uv_late[64*i +: 32]), .b (w[i]), .b_digits (~w_digits_n[i][0]), .clear (1'b0),
+      .y (product_x[i]), .y_digits_n ()
     );
 
     csu_fp_mul u_mul_y (
       .stage_clk (setup_clk[FIX_STAGE-1:W_STAGE+1]),
-      .a (uv_late[64*i + 32 +: 32]), .b (w[i]), .clear (1'b0), .y (product_y[i])
+      .a (uv_late[64*i + 32 +: 32]), .b (w[i]), .b_digits (~w_digits_n[i][1]), .clear (1'b0),
+      .y (product_y[i]), .y_digits_n ()
     );
 
     csu_tofix u_fix_x (
@@ -344,6 +348,7 @@ module csu_lane
 
   logic [31:0] area_fp;
   logic [31:0] reciprocal;
+  logic [38:0] reciprocal_digits_n [2];
 
   csu_area_to_fp u_area_fp (
     .stage_clk (setup_clk[CULL_STAGE+2:CULL_STAGE+1]),
@@ -353,10 +358,11 @@ module csu_lane
   );
 
   csu_recip u_recip_area (
-    .stage_clk (setup_clk[R_STAGE:CULL_STAGE+3]),
-    .a         (area_fp),
+    .stage_clk  (setup_clk[R_STAGE:CULL_STAGE+3]),
+    .a          (area_fp),
     .seed_index (area_fp[22:15]),
-    .y         (reciprocal)
+    .y          (reciprocal),
+    .y_digits_n (reciprocal_digits_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -368,6 +374,7 @@ module csu_lane
   logic [31:0] crossed [4];                               // g1 fy2, g2 fy1, g2 fx1, g1 fx2
   logic [31:0] numerator [NUM_STAGE:R_STAGE][2];
   logic [31:0] slope [WD_STAGE:L-1][2];                   // wdx, wdy
+  logic [38:0] slope_digits_n [2];
 
   for (genvar k = 0; k < 4; k++) begin : g_step
     csu_fix_to_fp u_step (
@@ -389,9 +396,11 @@ module csu_lane
     end
   end
 
-  // Each product gets its own copy of g to keep the Booth selection fan-out
-  // off the first multiplier stage.
+  // Each product gets its own copy of g and of its Booth digits, so that
+  // neither the digit coding nor a shared fan-out sits in the first
+  // multiplier stage. The digits are stored inverted for the flops' QN.
   logic [31:0] gap_copy [4];
+  logic [38:0] gap_digits_n [4];
 
   logic [31:0] gap_late [2];
 
@@ -404,13 +413,18 @@ module csu_lane
     gap_copy[1] <= gap_late[1];
     gap_copy[2] <= gap_late[1];
     gap_copy[3] <= gap_late[0];
+    gap_digits_n[0] <= ~booth_digits({2'b01, gap_late[0][22:0]});
+    gap_digits_n[1] <= ~booth_digits({2'b01, gap_late[1][22:0]});
+    gap_digits_n[2] <= ~booth_digits({2'b01, gap_late[1][22:0]});
+    gap_digits_n[3] <= ~booth_digits({2'b01, gap_late[0][22:0]});
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_cross
     localparam int OTHER = (k == 0) ? 3 : (k == 1) ? 1 : (k == 2) ? 0 : 2;
     csu_fp_mul u_cross (
       .stage_clk (setup_clk[CROSS_STAGE:STEP_STAGE+1]),
-      .a (gap_copy[k]), .b (step[OTHER]), .clear (1'b0), .y (crossed[k])
+      .a (step[OTHER]), .b (gap_copy[k]), .b_digits (~gap_digits_n[k]), .clear (1'b0),
+      .y (crossed[k]), .y_digits_n ()
     );
   end
 
@@ -426,9 +440,11 @@ module csu_lane
       always_ff @(posedge setup_clk[s]) numerator[s][k] <= ~numerator[s-1][k];
     end
 
-    csu_fp_mul u_slope (
+    csu_fp_mul #(.DIGITS_OUT (1'b1)) u_slope (
       .stage_clk (setup_clk[WD_STAGE:R_STAGE+1]),
-      .a (numerator[R_STAGE][k] ^ {32{1'((R_STAGE - NUM_STAGE) % 2)}}), .b (reciprocal), .clear (1'b0), .y (slope[WD_STAGE][k])
+      .a (numerator[R_STAGE][k] ^ {32{1'((R_STAGE - NUM_STAGE) % 2)}}), .b (reciprocal),
+      .b_digits (~reciprocal_digits_n[k]), .clear (1'b0),
+      .y (slope[WD_STAGE][k]), .y_digits_n (slope_digits_n[k])
     );
   end
 
@@ -437,22 +453,33 @@ module csu_lane
   // ---------------------------------------------------------------------------
 
   logic [31:0] depth [3];      // z0, zdx, zdy
+  logic [31:0] w0_early;
+  logic [38:0] w0_digits_n;
+
+  // w0 digits for the depth product, coded a stage ahead, inverted for QN
+  assign w0_early = w0[WD_STAGE-1] ^ {32{1'((WD_STAGE - 1 - W_STAGE) % 2)}};
+
+  always_ff @(posedge setup_clk[WD_STAGE]) w0_digits_n <= ~booth_digits({2'b01, w0_early[22:0]});
 
   csu_fp_mul u_depth_0 (
-    .stage_clk ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
-    .a         (near_q[0]),
-    .b         (w0_depth),
-    .clear     (clip_q[L-2]),
-    .y         (depth[0])
+    .stage_clk  ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
+    .a          (near_q[0]),
+    .b          (w0_depth),
+    .b_digits   (~w0_digits_n),
+    .clear      (clip_q[L-2]),
+    .y          (depth[0]),
+    .y_digits_n ()
   );
 
   for (genvar k = 0; k < 2; k++) begin : g_depth
     csu_fp_mul u_depth (
-      .stage_clk ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
-      .a         (near_q[k + 1]),
-      .b         (slope[WD_STAGE][k]),
-      .clear     (clip_q[L-2]),
-      .y         (depth[k + 1])
+      .stage_clk  ({carry_clk[L-1], setup_clk[L-2:WD_STAGE+1]}),
+      .a          (near_q[k + 1]),
+      .b          (slope[WD_STAGE][k]),
+      .b_digits   (~slope_digits_n[k]),
+      .clear      (clip_q[L-2]),
+      .y          (depth[k + 1]),
+      .y_digits_n ()
     );
 
     for (genvar s = WD_STAGE + 1; s < L - 1; s++) begin : g_delay

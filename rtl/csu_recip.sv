@@ -6,7 +6,8 @@ module csu_recip (
   input  logic [5:0]  stage_clk,
   input  logic [31:0] a,
   input  logic [7:0]  seed_index,   // a[22:15], or the same bits by a faster path
-  output logic [31:0] y
+  output logic [31:0] y,
+  output logic [38:0] y_digits_n [2] // complement of booth_digits({2'b01, y[22:0]})
 );
 
   // ---------------------------------------------------------------------------
@@ -64,7 +65,7 @@ module csu_recip (
 
   logic [24:0] first_a [1];
   logic [38:0] first_b [1];
-  logic [47:0] first_rows [7];
+  logic [47:0] first_rows [6];
   logic [47:0] first_pair [2];
 
   assign first_a[0] = {1'b0, mant_0};
@@ -74,7 +75,7 @@ module csu_recip (
     .a (first_a), .digits (first_b), .negate (1'b0), .rows (first_rows)
   );
 
-  csu_csa_tree #(.IN_ROWS (7), .LEVELS (4), .OUT_ROWS (2)) u_first_tree (
+  csu_csa_tree #(.IN_ROWS (6), .LEVELS (3), .OUT_ROWS (2)) u_first_tree (
     .rows_in (first_rows), .rows_out (first_pair)
   );
 
@@ -125,33 +126,28 @@ module csu_recip (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: Y1 = Y0 * 2^23 + Y0 * (E' - 2^23) in two rows
+  // Stage 3: Y0 * (E' - 2^23) in two rows
   // ---------------------------------------------------------------------------
 
   logic [24:0] second_a [1];
   logic [38:0] second_b [1];
-  logic [47:0] second_booth [7];
-  logic [47:0] second_rows [8];
+  logic [47:0] second_rows [6];
   logic [47:0] second_pair [2];
 
   assign second_a[0] = 25'(delta_2);
   assign second_b[0] = {21'd0, digits_2};
 
   csu_booth_rows #(.TERMS (1), .DIGITS (6)) u_second_rows (
-    .a (second_a), .digits (second_b), .negate (1'b0), .rows (second_booth)
+    .a (second_a), .digits (second_b), .negate (1'b0), .rows (second_rows)
   );
 
-  always_comb begin
-    for (int r = 0; r < 7; r++) second_rows[r] = second_booth[r];
-    second_rows[7] = {15'd0, seed_2, 23'd0};
-  end
-
-  csu_csa_tree #(.IN_ROWS (8), .LEVELS (4), .OUT_ROWS (2)) u_second_tree (
+  csu_csa_tree #(.IN_ROWS (6), .LEVELS (3), .OUT_ROWS (2)) u_second_tree (
     .rows_in (second_rows), .rows_out (second_pair)
   );
 
   logic        sign_3, zero_3, inf_3, nan_3, power_3;
   logic [7:0]  exp_3;
+  logic [9:0]  seed_3;
   logic [33:0] refined_sum_3, refined_carry_3;
 
   always_ff @(posedge stage_clk[3]) begin
@@ -161,13 +157,25 @@ module csu_recip (
     nan_3           <= nan_2;
     power_3         <= power_2;
     exp_3           <= exp_2;
+    seed_3          <= seed_2;
     refined_sum_3   <= second_pair[0][33:0];
     refined_carry_3 <= second_pair[1][33:0];
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: low bits of Y1, which lies in [2^31, 2^33)
+  // Stage 4: Y0 * 2^23 added to the high bits, low bits of Y1, which lies
+  // in [2^31, 2^33)
   // ---------------------------------------------------------------------------
+
+  // The seed term starts at bit 23, above the low bits, so it joins the high
+  // rows here with one carry-save level and keeps the stage 3 tree at three.
+  logic [24:0] seed_high, high_sum, high_carry;
+
+  assign seed_high  = {1'b0, seed_3, 14'd0};
+  assign high_sum   = refined_sum_3[33:9] ^ refined_carry_3[33:9] ^ seed_high;
+  assign high_carry = ((refined_sum_3[33:9] & refined_carry_3[33:9])
+                       | (refined_sum_3[33:9] & seed_high)
+                       | (refined_carry_3[33:9] & seed_high)) << 1;
 
   logic [9:0] low_sum;
   logic       low_zero;
@@ -188,8 +196,8 @@ module csu_recip (
     nan_4        <= nan_3;
     power_4      <= power_3;
     exp_4        <= exp_3;
-    high_sum_4   <= refined_sum_3[33:9];
-    high_carry_4 <= refined_carry_3[33:9];
+    high_sum_4   <= high_sum;
+    high_carry_4 <= high_carry;
     carry_4      <= low_sum[9];
     round_4      <= low_sum[8:7];
     sticky_4     <= ~low_zero;
@@ -228,8 +236,11 @@ module csu_recip (
     else                        result = {sign_4, exponent[7:0], rounded[22:0]};
   end
 
+  // Each of the two products behind the reciprocal takes its Booth digits
+  // from a register of its own, stored inverted for the flops' QN.
   always_ff @(posedge stage_clk[5]) begin
     y <= result;
+    for (int k = 0; k < 2; k++) y_digits_n[k] <= ~csu_lane_pkg::booth_digits({2'b01, result[22:0]});
   end
 
 endmodule
