@@ -43,7 +43,9 @@ Parameter      Default  Range    Meaning
 
 The first synthesis of the whole block gave 81,000 cells a lane and 52,500
 cells for the rest, so the block is built with one lane, the value in range
-nearest the planned 85,000 cells (section 9).
+nearest the planned 85,000 cells. The lane was then made smaller, and the
+planned size is corrected to the synthesised count of the frozen RTL,
+121,000 cells, of which 69,000 are the lane and 22,800 the emitter.
 
 2. Ports
 ========
@@ -435,10 +437,10 @@ The outline at RTL freeze is derived in the table below.
 ===========================================  ==============
 Item                                         Value
 ===========================================  ==============
-Standard-cell area after synthesis           19,493 um2
+Standard-cell area after synthesis           20,016 um2
 SRAM area, 17 macros                         19,844 um2
-Core at 63%                                  349.92 x 174.96 um
-Die, with a 1.08 um margin                   352.08 x 177.12 um (62,361 um2)
+Core at 63%                                  354.24 x 177.12 um
+Die, with a 1.08 um margin                   356.40 x 179.28 um (63,895 um2)
 ===========================================  ==============
 
 9.2 Arrangement
