@@ -64,6 +64,25 @@ from   = ["u_regs.cfg_enable", "u_regs.cfg_flush", "u_regs.cfg_near", "u_regs.cf
 reason = "snapshots held while their request is up, copied only after the synchronised request"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["rec_data[483]", "rec_data[484]", "rec_data[485]", "rec_data[486]", "rec_data[487]",
+          "rec_data[488]", "rec_data[489]", "rec_data[490]", "rec_data[491]", "rec_data[492]",
+          "rec_data[493]", "rec_data[494]", "rec_data[495]", "rec_data[496]", "rec_data[497]",
+          "rec_data[498]", "rec_data[499]", "rec_data[500]", "rec_data[501]", "rec_data[502]",
+          "rec_data[503]", "rec_data[504]", "rec_data[505]", "rec_data[506]", "rec_data[507]",
+          "rec_data[508]", "rec_data[509]", "rec_data[510]", "rec_data[511]"]
+reason = "record bits 511 to 483 are zero in both record formats, and the port keeps its full width for the rasterizer"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[31]"]
+reason = "no register stores bit 31: NEAR clears its sign bit and the other registers are narrower"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
