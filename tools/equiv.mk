@@ -9,6 +9,8 @@ EQUIV_DEF     ?= $(FLOW_OUT)/route/csu.def
 EQUIV_LIBS    ?= $(SLOW_LIBERTY)
 EQUIV_WALL_S  ?= 3600
 EQUIV_THREADS ?= $(CHECK_THREADS)
+EQUIV_RESET_CYCLES ?= 4
+EQUIV_STAGES  ?= $(wildcard $(FLOW_OUT)/synth/stages)
 EQUIV_MACROS  ?= fakeram7_64x256 fakeregfile_64x64
 
 equiv_comma   := ,
@@ -18,11 +20,12 @@ equiv_libs     = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 
 .PHONY: check-equiv
 
-# The checker refuses paths through links and inputs in its own folder,
+# EQUIV_DEF may also name a netlist, such as the synthesised one. The
+# checker refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs in in/.
 check-equiv:
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	@$(check_env) NETLIST_DEF=$(EQUIV_DEF) NETLIST_OUT=$(EQUIV_DIR)/in/net.v \
+	@$(check_env) NETLIST_DEF=$(EQUIV_DEF) NETLIST_OUT=$(EQUIV_DIR)/in/net.v NETLIST_TOP=$(DESIGN_TOP) \
 	  $(call check_layout,scripts/write_netlist.tcl,$(EQUIV_DIR)/netlist.log) \
 	  || { tail -5 $(EQUIV_DIR)/netlist.log; echo "FAIL: no netlist from $(EQUIV_DEF)"; exit 1; }
 	@$(REF_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
@@ -30,6 +33,7 @@ check-equiv:
 	  --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v \
 	  $(RTL_SOURCES) $(MACRO_MODELS) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV_DIR)/ref.log; echo "FAIL: no reference from the RTL"; exit 1; }
+	@$(if $(EQUIV_STAGES),cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages)
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -42,6 +46,10 @@ check-equiv:
 	   echo "clock: ['clk', 'clk_reg']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "reset: {rst_n: 0, rst_reg_n: 0}"; \
+	   echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+	   echo "unset_registers: chosen_after_reset"; \
+	   $(if $(EQUIV_STAGES),echo "hints: ['in/stages']";) \
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'eqcheck.log'"; \
 	   echo "threads: $(EQUIV_THREADS)"; \
