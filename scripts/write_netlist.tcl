@@ -2,7 +2,7 @@
 # write_netlist.tcl  Logic netlist of a layout for the equivalence proof
 # ===========================================================================
 
-foreach name {CHECK_LEFS NETLIST_DEF NETLIST_OUT} {
+foreach name {CHECK_LEFS NETLIST_DEF NETLIST_OUT NETLIST_TOP} {
   if {![info exists ::env($name)]} {
     puts "FAIL: setting $name is not given"
     exit 1
@@ -11,7 +11,13 @@ foreach name {CHECK_LEFS NETLIST_DEF NETLIST_OUT} {
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
-read_def $::env(NETLIST_DEF)
+# a layout, or a netlist such as the synthesised one
+if {[file extension $::env(NETLIST_DEF)] eq ".v"} {
+  read_verilog $::env(NETLIST_DEF)
+  link_design $::env(NETLIST_TOP)
+} else {
+  read_def $::env(NETLIST_DEF)
+}
 set block [ord::get_db_block]
 
 # The scan outputs exist in the layout alone, so both sides drop them.
