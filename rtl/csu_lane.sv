@@ -51,8 +51,8 @@ module csu_lane
   // ---------------------------------------------------------------------------
 
   logic [L-1:0] valid;
-  logic         clip_q [L];
-  logic         cull_q [CULL_STAGE+1:L-1];
+  logic [L-1:0] clip_q;
+  logic [L-1:CULL_STAGE+1] cull_q;
   logic [L-1:0] cull_now;
   logic [L-1:0] live;       // a setup that is not culled
   logic [L-1:0] kept;       // a clip record or a setup that is not culled
@@ -102,10 +102,10 @@ module csu_lane
 
   // Pipeline carries store the complement at every other stage, so that each
   // flop takes its data from the QN of the one before without an inverter.
-  logic [2:0]   face_q [L];
-  logic [29:0]  prim_q [L];
-  logic [1:0]   mode_q [CULL_STAGE+1];
-  logic         negative_q [CULL_STAGE+1:L-1];
+  logic [L-1:0][2:0] face_q;
+  logic [L-1:0][29:0] prim_q;
+  logic [CULL_STAGE:0][1:0] mode_q;
+  logic [L-1:CULL_STAGE+1] negative_q;
   logic [287:0] raw_0;
   logic [2:0]   face_seed_q [3];
 
@@ -178,7 +178,7 @@ module csu_lane
   // ---------------------------------------------------------------------------
 
   // Complemented at every other stage, as the control carries above
-  logic [191:0] uv [1:W_STAGE];             // u, v of each vertex
+  logic [W_STAGE:1][191:0] uv;             // u, v of each vertex
   logic [31:0]  w0 [W_STAGE:L-1];
   logic [143:0] xy [FIX_STAGE:L-2];          // X, Y of each vertex
   logic [191:0] uv_late;
