@@ -53,7 +53,7 @@ reason = "each reset is asserted and released through a two-stage synchroniser o
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.cfg_req", "u_regs.cnt_ack", "u_core_ctrl.cfg_ack", "u_core_ctrl.cnt_req",
-          "u_core_ctrl.configured"]
+          "u_core_ctrl.cfg_want"]
 to     = ["*sync_stage1"]
 reason = "request, acknowledge and configuration-wanted levels of the two four-phase handshakes"
 
