@@ -7,7 +7,10 @@ REF_TOOL      ?= gatesyn
 EQUIV_DIR     ?= build/equiv
 EQUIV_DEF     ?= $(FLOW_OUT)/route/csu.def
 EQUIV_LIBS    ?= $(SLOW_LIBERTY)
-EQUIV_WALL_S  ?= 3600
+# The synthesis stages name the macros as cells, so their Liberty stands in
+# for the reference's boxes.
+EQUIV_MACRO_LIBS ?= $(if $(EQUIV_STAGES),$(MACRO_LIBERTY))
+EQUIV_WALL_S  ?= 1800
 EQUIV_THREADS ?= $(CHECK_THREADS)
 EQUIV_RESET_CYCLES ?= 4
 EQUIV_STAGES  ?= $(wildcard $(FLOW_OUT)/synth/stages)
@@ -16,7 +19,8 @@ EQUIV_MACROS  ?= fakeram7_64x256 fakeregfile_64x64
 equiv_comma   := ,
 equiv_empty   :=
 equiv_space   := $(equiv_empty) $(equiv_empty)
-equiv_libs     = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))')))
+equiv_boxes    = $(if $(EQUIV_MACRO_LIBS),,$(equiv_comma) 'in/ref.v.boxes')
+equiv_libs     = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'$(abspath $(lib))')))
 
 .PHONY: check-equiv
 
@@ -35,8 +39,8 @@ check-equiv:
 	  || { tail -5 $(EQUIV_DIR)/ref.log; echo "FAIL: no reference from the RTL"; exit 1; }
 	@$(if $(EQUIV_STAGES),cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages)
 	@{ echo "input_paths:"; \
-	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/ref.v'$(equiv_boxes)]"; \
+	   echo "  - ['in/net.v'$(equiv_boxes)]"; \
 	   echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
 	   echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	   echo "liberty_files: [$(equiv_libs)]"; \
