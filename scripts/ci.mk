@@ -7,7 +7,7 @@ include scripts/cases.mk
 include tools/equiv.mk
 include scripts/signoff.mk
 
-CI_JOBS        ?= 8
+CI_JOBS        ?= 4
 CI_LOGS        ?= build/ci
 CI_FLOW_TARGET ?= route
 
