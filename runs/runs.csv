@@ -5,3 +5,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 2d,80f4fb4,final,-46.6,-9386.6,5.1,0,0,156121,25625.1
 2e,bd0aa6e,final,-63.8,-31177.0,6.7,0,0,152589,25233.7
 3a,a566d63,final,-70.5,-22516.6,9.3,0,0,155113,25682.3
+3c,bb1fb75,place,8.7,0.0,-6.6,-,-,136142,23878.6
+3c,bb1fb75,final,-82.6,-1925.1,-2.7,0,0,154695,25720.5
+4,bb1fb75,signoff,-74.7,-1334.0,3.7,0,0,154695,25720.5
