@@ -67,3 +67,29 @@ The same layout had +8.7 ps at placement and -14.5 ps after the clock tree,
 so the routed wires in the dense lane cost about 60 ps. The next step is to give
 the depth multiplies' operands registers of their own at the consumer, as
 was done for the other multiplies, and then an ECO on the routed database.
+
+4. Own Checks on the Same Layout
+================================
+
+The project's own checks were run on the layout of run 3c after the whole
+run. Their results are given in the table below.
+
+===========================  =========================================  ======
+Check                        Result                                     Status
+===========================  =========================================  ======
+Floorplan and scan targets   16 chains, outline, pins, keep-outs        pass
+Utilisation                  63.5% at synthesis, 70.0% placed           pass
+Vt mix                       RVT 70.4%, LVT 29.6%, SLVT 0%              pass
+Clock-gated flops            95.7% of 37,400                            pass
+Scan shift                   16 chains, 2,470 flops on the longest      pass
+Four-state reset             no unknown control output                  pass
+Idle power, cells            6.4 of 139.3 mW, 4.6% (at most 15%)        pass
+Half-rate power, total       131.4 of 209.1 mW, 62.8% (at most 60%)     miss
+===========================  =========================================  ======
+
+Power was measured at TT on the routed layout with the activity of the
+bench runs ``workload``, ``idle`` and ``halfrate`` over the windows that they
+print. Each SRAM counts 1.2 mW in every load, which is 20.4 mW of fixed
+power, or 9.8% of the full load. In the half-rate load the SRAMs still draw
+50.6 mW, because every record of the single face is written to and read from
+the same two caches. The half-rate ratio stays open in ``signoff/pending``.
