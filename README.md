@@ -83,4 +83,9 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 | `make signoff` | the above, then the whole sign-off and the own checks |
 | `tests/bench/run.sh` | the testbench runs in Verilator |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
+clean clone of commit `956ba0d` it took 60 minutes and closed with 7 passed,
+0 failed; the proof of the routed netlist against the RTL ran out its
+30-minute budget undecided and stands open in `signoff/pending`, while the
+synthesised netlist is proved equal to the RTL in the flow's equivalence
+stage.
