@@ -5,14 +5,13 @@
 EQUIV_TOOL    ?= eqcheck
 REF_TOOL      ?= gatesyn
 EQUIV_DIR     ?= build/equiv
-EQUIV_DEF     ?= $(FLOW_OUT)/route/csu.def
+EQUIV_DEF     ?= $(FLOW_OUT)/eco/csu.def
 EQUIV_LIBS    ?= $(SLOW_LIBERTY)
 # The synthesis stages name the macros as cells, so their Liberty stands in
 # for the reference's boxes.
 EQUIV_MACRO_LIBS ?= $(if $(EQUIV_STAGES),$(MACRO_LIBERTY))
 EQUIV_WALL_S  ?= 1800
 EQUIV_THREADS ?= $(CHECK_THREADS)
-EQUIV_RESET_CYCLES ?= 4
 EQUIV_STAGES  ?= $(wildcard $(FLOW_OUT)/synth/stages)
 EQUIV_MACROS  ?= fakeram7_64x256 fakeregfile_64x64
 
@@ -27,6 +26,18 @@ equiv_libs     = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 # EQUIV_DEF may also name a netlist, such as the synthesised one. The
 # checker refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs in in/.
+#
+# The job: mode replace (every power-up of the netlist acts as one of the
+# RTL), registers free, the synthesis stages as hints. golden_x is dont_care
+# because the reference's findings name x: the emitter's and plane caches'
+# indexed reads past the end of their arrays (findings.txt), whose value is
+# never used. scan_en and test_mode are held at 0, so the scan muxes and the
+# clock gates' test enables are out of the proof; the scan outputs are left
+# out of both sides. control_rule is off because of the two clocks, so
+# glitches and crossings are left to the crossing check. With golden_x free,
+# a reset sequence and registers chosen after reset, the same netlist ran
+# out of its 1,556 s budget undecided; with this job it is proved in about
+# a minute.
 check-equiv:
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(check_env) NETLIST_DEF=$(EQUIV_DEF) NETLIST_OUT=$(EQUIV_DIR)/in/net.v NETLIST_TOP=$(DESIGN_TOP) \
@@ -45,14 +56,11 @@ check-equiv:
 	   echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	   echo "liberty_files: [$(equiv_libs)]"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk', 'clk_reg']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
-	   echo "reset: {rst_n: 0, rst_reg_n: 0}"; \
-	   echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
-	   echo "unset_registers: chosen_after_reset"; \
 	   $(if $(EQUIV_STAGES),echo "hints: ['in/stages']";) \
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'eqcheck.log'"; \

@@ -26,6 +26,23 @@ run_synthesis = SYNTH_TOP='$(DESIGN_TOP)' SYNTH_SOURCES='$(RTL_SOURCES)' \
 # $(call run_layout,script,log): the script is plain OpenROAD Tcl.
 run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
+# The layout tool's own settings, which the stage scripts take by name:
+# LAYOUT_ESTIMATE_TCL is sourced behind the wire values of every stage, and
+# LAYOUT_CTS_ARGS is added to the tree builder's options.
+export LAYOUT_ESTIMATE_TCL ?= tools/estimate.tcl
+export LAYOUT_CTS_ARGS     ?=
+
+# Timing ECO on the routed database (tools/eco.tcl, the layout tool's
+# repair_routed_timing): at most ECO_ROUNDS rounds, each kept only if it
+# gains; -all_gains routes a round for any gain, so that a miss of several
+# percent of the period is still taken on, and -more_rounds adds the tool's
+# rounds for near misses and hold.
+export ECO_SCRIPT          ?= tools/eco.tcl
+export ECO_ROUNDS          ?= 4
+export ECO_SETUP_MARGIN    ?= 5
+export ECO_HOLD_MARGIN     ?= 5
+export ECO_OPTIONS         ?= -all_gains -more_rounds
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------

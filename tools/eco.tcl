@@ -1,0 +1,38 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+# Reads the routed block, extracts its wires and repairs the setup and hold
+# misses that are left on them: cells are resized or buffered, moved cells
+# are legalised, and only the touched nets are routed again. A round that
+# costs slack is undone. This script uses the layout tool's routed-repair
+# command, so it stands with the tools rather than in flow/.
+
+source flow/lib.tcl
+
+load_stage route
+set_layer_parasitics
+set ::clock_tree_built 1
+load_constraints
+set_dont_use_cells
+
+set eco_drc $stage_dir/drc.rpt
+file delete -force $eco_drc
+
+repair_routed_timing {*}$::env(ECO_OPTIONS) \
+    -rounds       $::env(ECO_ROUNDS) \
+    -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin  $::env(ECO_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args   [list -output_drc $eco_drc]
+
+check_antennas -report_file $stage_dir/antenna.rpt
+check_placement
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set markers [drc_count $eco_drc]
+report_stage [list drc_markers $markers]
+save_stage
+
+if {$markers > 0} {
+    error "eco: $markers router markers left, see $eco_drc"
+}
