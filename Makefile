@@ -16,10 +16,10 @@ include tools/tools.mk
 
 RTL_SOURCES = $(filter %_pkg.sv,$(VERILOG_FILES)) $(filter-out %_pkg.sv,$(VERILOG_FILES))
 
-.PHONY: all ci signoff signoff-checks synth floorplan place cts route final views pictures equivalence runs clean FORCE
+.PHONY: all ci signoff signoff-checks synth floorplan place cts route eco final views pictures equivalence runs clean FORCE
 
 all: final views pictures
-ci: route equivalence
+ci: eco equivalence
 signoff: all signoff-checks
 
 # ----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 # Stages
 # ----------------------------------------------------------------------------
 
-COMMON_SCRIPTS    = flow/lib.tcl $(SDC_FILE)
+COMMON_SCRIPTS    = flow/lib.tcl $(SDC_FILE) $(LAYOUT_ESTIMATE_TCL)
 SYNTH_SETTINGS    = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SLOW_LIBERTY) $(MACRO_LIBERTY) \
                     '$(SYNTH_DONT_USE)' $(SYNTH_EFFORT) $(THREADS) "$$($(SYNTH_TOOL) --version)"
 FLOORPLAN_SETTINGS = $(NUM_LANES) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
@@ -53,10 +53,11 @@ FLOORPLAN_SETTINGS = $(NUM_LANES) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(COR
                     $(GRID_M5_PITCH) $(GRID_M6_PITCH) $(GRID_M7_PITCH) "$$($(LAYOUT_TOOL) -version)"
 PLACE_SETTINGS    = $(SCAN_CHAINS) $(SCAN_BUFFER) $(PLACE_DENSITY) $(PLACE_SEED) '$(DONT_USE_CELLS)' \
                     $(SETUP_SLACK_MARGIN)
-CTS_SETTINGS      = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) \
+CTS_SETTINGS      = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) '$(LAYOUT_CTS_ARGS)' \
                     $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER)
 ROUTE_SETTINGS    = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENT) \
                     $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
+ECO_SETTINGS      = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(ECO_OPTIONS)'
 FINAL_SETTINGS    = $(FILL_CELLS) $(CELL_GDS) $(GDS_ALLOW_EMPTY)
 
 synth:     $(FLOW_DIR)/synth/done
@@ -64,6 +65,7 @@ floorplan: $(FLOW_DIR)/floorplan/done
 place:     $(FLOW_DIR)/place/done
 cts:       $(FLOW_DIR)/cts/done
 route:     $(FLOW_DIR)/route/done
+eco:       $(FLOW_DIR)/eco/done
 final:     $(FLOW_DIR)/final/done
 views:     $(FLOW_DIR)/views/done
 pictures:  $(FLOW_DIR)/pictures/done
@@ -111,9 +113,18 @@ $(FLOW_DIR)/route/done: $(FLOW_DIR)/route/inputs.sha
 	$(call timed,route,STAGE=route $(call run_layout,flow/route.tcl,$(FLOW_DIR)/route/route.log))
 	@touch $@
 
+# Timing ECO on the routed database: repair on extracted wires, and routing
+# of the touched nets alone (the layout tool's own command, tools/eco.tcl)
+$(FLOW_DIR)/eco/inputs.sha: FORCE $(FLOW_DIR)/route/done
+	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) $(ECO_SCRIPT),$(ECO_SETTINGS))
+
+$(FLOW_DIR)/eco/done: $(FLOW_DIR)/eco/inputs.sha
+	$(call timed,eco,STAGE=eco $(call run_layout,$(ECO_SCRIPT),$(FLOW_DIR)/eco/eco.log))
+	@touch $@
+
 # Fill, netlist, parasitics, constraints and the merged GDS
-$(FLOW_DIR)/final/inputs.sha: FORCE $(FLOW_DIR)/route/done
-	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) flow/final.tcl flow/gds_merge.py \
+$(FLOW_DIR)/final/inputs.sha: FORCE $(FLOW_DIR)/eco/done
+	$(call stamp,$@,$(FLOW_DIR)/eco/csu.odb $(COMMON_SCRIPTS) flow/final.tcl flow/gds_merge.py \
 	    $(SHIFT_SDC_FILE),$(FINAL_SETTINGS))
 
 $(FLOW_DIR)/final/done: $(FLOW_DIR)/final/inputs.sha
@@ -139,10 +150,10 @@ $(FLOW_DIR)/views/done: $(FLOW_DIR)/views/inputs.sha
 
 # Pictures of the placed and routed layouts
 $(FLOW_DIR)/pictures/inputs.sha: FORCE $(FLOW_DIR)/final/done
-	$(call stamp,$@,$(FLOW_DIR)/place/csu.def $(FLOW_DIR)/route/csu.def flow/picture.tcl,)
+	$(call stamp,$@,$(FLOW_DIR)/place/csu.def $(FLOW_DIR)/eco/csu.def flow/picture.tcl,)
 
 $(FLOW_DIR)/pictures/done: $(FLOW_DIR)/pictures/inputs.sha
-	$(call timed,pictures,for stage in place route; do \
+	$(call timed,pictures,for stage in place eco; do \
 	    STAGE=pictures PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    > $(FLOW_DIR)/pictures/$$stage.log 2>&1 || exit 1; \

@@ -44,7 +44,8 @@ detailed_placement
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) \
+    {*}$::env(LAYOUT_CTS_ARGS)
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree

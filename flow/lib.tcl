@@ -66,6 +66,10 @@ proc set_layer_parasitics {} {
     set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    # The layout tool's own setting of the wire estimates (tools/tools.mk)
+    if {[info exists ::env(LAYOUT_ESTIMATE_TCL)] && $::env(LAYOUT_ESTIMATE_TCL) ne ""} {
+        source $::env(LAYOUT_ESTIMATE_TCL)
+    }
 }
 
 proc set_dont_use_cells {} {

@@ -17,7 +17,7 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
 CHECK_SYNTH     ?= $(FLOW_OUT)/synth/csu.v
 CHECK_PLACE_DEF ?= $(FLOW_OUT)/place/csu.def
-CHECK_ROUTE_DEF ?= $(FLOW_OUT)/route/csu.def
+CHECK_ROUTE_DEF ?= $(FLOW_OUT)/eco/csu.def
 CHECK_FINAL_DEF ?= $(FLOW_OUT)/final/csu.def
 CHECK_NETLIST   ?= $(FLOW_OUT)/final/csu.v
 CHECK_SDC       ?= constraints/csu_func.sdc

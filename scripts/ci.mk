@@ -9,7 +9,7 @@ include scripts/signoff.mk
 
 CI_JOBS        ?= 4
 CI_LOGS        ?= build/ci
-CI_FLOW_TARGET ?= route
+CI_FLOW_TARGET ?= eco
 
 ci_signoff = signoff run signoff/csu.toml -j $(CI_JOBS)
 
@@ -39,7 +39,7 @@ ci-flow:
 
 # Macros, supplies, routing and slack of the routed layout, before fill
 ci-route:
-	$(ci_signoff) --only macros,grid,routing,slack -D stage=route --out build/signoff_route
+	$(ci_signoff) --only macros,grid,routing,slack -D stage=eco --out build/signoff_route
 
 ci-early:
 	$(ci_signoff) --early $(CHECK_PLACE_DEF) --out build/signoff_early
