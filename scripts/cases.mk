@@ -3,6 +3,7 @@
 # ============================================================================
 
 CASE_DIR   ?= build/checks_cases
+, := ,
 CASE_LIBS   = $(wildcard $(PLATFORM_DIR)/lib/NLDM/*RVT_SS*) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 CASE_FILES  = $(filter-out %/mini_csu.tcl %/case_io.tcl,$(wildcard tests/cases/checks/*.tcl))
 
@@ -52,12 +53,22 @@ check-cases: $(CASE_DIR)/good.def
 	    echo "FAIL case $$name: $$check failed without '$$expect' (see $(CASE_DIR)/$$name.log)"; failed=1; \
 	  fi; \
 	done; \
-	if $(PYTHON) scripts/check_power.py $(foreach load,workload idle halfrate,$(load)=tests/cases/checks/power_$(load).json) \
+	if $(PYTHON) scripts/check_power.py --limits signoff/csu.limits.toml \
+	    $(foreach load,workload idle halfrate,$(load)=tests/cases/checks/power_$(load).json$(,)tests/cases/checks/power_instances.tsv) \
 	    > $(CASE_DIR)/power.log 2>&1; then \
 	  echo "FAIL case power: check_power passed a bad input"; failed=1; \
 	elif grep -q "idle standard-cell power" $(CASE_DIR)/power.log; then \
 	  echo "PASS case power: check_power fails with 'idle standard-cell power'"; \
 	else \
 	  echo "FAIL case power: check_power failed for another reason (see $(CASE_DIR)/power.log)"; failed=1; \
+	fi; \
+	if $(PYTHON) scripts/check_power.py --limits signoff/csu.limits.toml \
+	    $(foreach load,workload idle halfrate,$(load)=tests/cases/checks/power_$(load).json$(,)$(CASE_DIR)/no_such_table.tsv) \
+	    > $(CASE_DIR)/power_table.log 2>&1; then \
+	  echo "FAIL case power_table: check_power passed without an instance table"; failed=1; \
+	elif grep -q "cannot read the instance table" $(CASE_DIR)/power_table.log; then \
+	  echo "PASS case power_table: check_power fails with 'cannot read the instance table'"; \
+	else \
+	  echo "FAIL case power_table: check_power failed for another reason (see $(CASE_DIR)/power_table.log)"; failed=1; \
 	fi; \
 	exit $$failed

@@ -143,6 +143,7 @@ check-power:
 	  tail -1 build/signoff_power_$$load.log; \
 	done
 	@$(PYTHON) scripts/check_power.py --idle-pct $(CHECK_IDLE_PCT) --half-pct $(CHECK_HALF_PCT) \
+	  --limits signoff/csu.limits.toml \
 	  $(foreach load,$(CHECK_LOADS),$(load)=build/signoff_power_$(load)/report.json)
 
 own-checks: check-floorplan check-clocks check-vt check-gating check-utilisation \
