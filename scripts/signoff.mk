@@ -2,13 +2,17 @@
 # signoff.mk  Whole sign-off run, then the project's own checks
 # ============================================================================
 
-SIGNOFF_JOBS ?= 4
-SIGNOFF_OUT  ?= build/signoff_full
-SIGNOFF_LOGS ?= build/signoff_steps
+# Three jobs keep a whole run of this block under 25 GB (run 4).
+SIGNOFF_JOBS   ?= 3
+SIGNOFF_OUT    ?= build/signoff_full
+SIGNOFF_LOGS   ?= build/signoff_steps
+# SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, for a
+# run whose figures are to be committed.
+SIGNOFF_RECORD ?=
 
 # The flow's signoff target runs this command once the final stage is built.
 SIGNOFF_COMMAND = $(PYTHON) scripts/run_steps.py --logs $(SIGNOFF_LOGS) --title "make signoff" \
-  signoff='signoff run signoff/csu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)' \
+  signoff='signoff run signoff/csu.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)' \
   ir_drop='$(PYTHON) scripts/signoff_item.py $(SIGNOFF_OUT)/report.json ir' \
   floorplan='$(MAKE) check-floorplan' \
   clocks='$(MAKE) check-clocks' \
