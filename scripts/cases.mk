@@ -71,4 +71,25 @@ check-cases: $(CASE_DIR)/good.def
 	else \
 	  echo "FAIL case power_table: check_power failed for another reason (see $(CASE_DIR)/power_table.log)"; failed=1; \
 	fi; \
+	for view in good bad; do \
+	  rm -rf $(CASE_DIR)/views_$$view && mkdir -p $(CASE_DIR)/views_$$view && \
+	  for ext in gds v def spef sdc; do echo "placeholder of the views case" > $(CASE_DIR)/views_$$view/csu.$$ext; done && \
+	  cp tests/cases/checks/views/csu.lef tests/cases/checks/views/csu_ss.lib $(CASE_DIR)/views_$$view/ || failed=1; \
+	done; \
+	cp tests/cases/checks/views/csu_ff.lib $(CASE_DIR)/views_good/csu_ff.lib; \
+	cp tests/cases/checks/views/csu_ff_slow.lib $(CASE_DIR)/views_bad/csu_ff.lib; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views CHECK_HANDOFF=$(CASE_DIR)/views_good \
+	    > $(CASE_DIR)/views_good.log 2>&1; then \
+	  echo "PASS good views: check-views"; \
+	else \
+	  echo "FAIL good views: check-views (see $(CASE_DIR)/views_good.log)"; failed=1; \
+	fi; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views CHECK_HANDOFF=$(CASE_DIR)/views_bad \
+	    > $(CASE_DIR)/views_bad.log 2>&1; then \
+	  echo "FAIL case views_slow_ff: check-views passed a bad input"; failed=1; \
+	elif grep -q "FF values are not below SS" $(CASE_DIR)/views_bad.log; then \
+	  echo "PASS case views_slow_ff: check-views fails with 'FF values are not below SS'"; \
+	else \
+	  echo "FAIL case views_slow_ff: check-views failed for another reason (see $(CASE_DIR)/views_bad.log)"; failed=1; \
+	fi; \
 	exit $$failed

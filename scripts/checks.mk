@@ -146,5 +146,16 @@ check-power:
 	  --limits signoff/csu.limits.toml \
 	  $(foreach load,$(CHECK_LOADS),$(load)=build/signoff_power_$(load)/report.json)
 
+# ----------------------------------------------------------------------------
+# Hand-off views: files present, LEF at the frozen outline, Liberty pins as
+# the LEF's, each corner's view written with its own corner alone
+# ----------------------------------------------------------------------------
+
+CHECK_HANDOFF ?= build/handoff
+CHECK_OUTLINE ?= $(shell awk '/^set die_area/ {gsub(/[{}]/, ""); print $$5 "x" $$6}' flow/outline.tcl)
+
+check-views:
+	@$(PYTHON) scripts/check_views.py --dir $(CHECK_HANDOFF) --top $(DESIGN_TOP) --size $(CHECK_OUTLINE)
+
 own-checks: check-floorplan check-clocks check-vt check-gating check-utilisation \
-            check-scan-shift check-reset-x check-power
+            check-scan-shift check-reset-x check-power check-views

@@ -21,4 +21,5 @@ SIGNOFF_COMMAND = $(PYTHON) scripts/run_steps.py --logs $(SIGNOFF_LOGS) --title 
   utilisation='$(MAKE) check-utilisation' \
   scan_shift='$(MAKE) check-scan-shift' \
   reset_x='$(MAKE) check-reset-x' \
-  power='$(MAKE) check-power'
+  power='$(MAKE) check-power' \
+  views='$(MAKE) check-views'

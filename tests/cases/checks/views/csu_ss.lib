@@ -1,0 +1,24 @@
+/* Hand-written case for check_views.py: ss view */
+library (csu_ss) {
+  nom_voltage : 0.63;
+  cell (csu) {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("rec_valid") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_6) {
+ values("614.9,630.9",\
+ "630.9,735.4");
+        }
+        cell_fall(template_8) {
+ values("614.9,630.9");
+        }
+      }
+    }
+  }
+}
