@@ -190,10 +190,11 @@ signoff-checks: all
 # ----------------------------------------------------------------------------
 
 # Appends the figures of the stages on disk to runs/runs.csv and copies the
-# small placement picture to runs/.
+# small placement and routed pictures to runs/.
 runs: pictures
 	@tclsh flow/run_table.tcl $(FLOW_DIR) runs/runs.csv "$(RUN_NAME)"
 	@cp $(FLOW_DIR)/pictures/csu_place_small.png runs/csu_place.png
+	@cp $(FLOW_DIR)/pictures/csu_eco_small.png runs/csu_routed.png
 
 clean:
 	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)

@@ -178,3 +178,79 @@ as first written, and each was fixed in the specification before the RTL.
        ``CTRL.flush`` stays set until a snapshot carrying it is applied.
      - Bench run ``flush_idle`` (a write of ``IDLE_TIME`` right after a
        flush under back-pressure).
+
+3. Results on the routed design
+===============================
+
+Every finding was run again on the routed layout of flow run 5, in the whole
+sign-off run 6 (``make signoff`` from a clean checkout, ``runs/``). The
+bench runs passed on the RTL (bench, 15 of 15 items) and on the synthesised
+and routed netlists (gatesim, 22 of 22 items). The result of each finding's
+test or run is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - ID
+     - Test or run
+     - Result on the routed design
+   * - R1
+     - Bench run ``single``
+     - 150 of 150 triangles accepted in the window, RTL and netlists.
+   * - R2
+     - Cell count by unit
+     - 121,242 synthesised cells, of which the lane holds 69,302, with
+       ``NUM_LANES`` = 1.
+   * - R3
+     - Routed timing at SS with scan flops and clock gates; Vt mix
+     - Setup slack +9.2 ps at SS, hold +10.0 ps at FF; SLVT 0% of cells.
+   * - R4
+     - Bench runs ``workload`` and ``oneface``
+     - Record port busy in 97.35% of cycles (at least 95%); one face at
+       48.8% over the long run (at most 51%).
+   * - R5
+     - Bench run ``flush_idle``
+     - Passed, every record checked, RTL and netlists.
+   * - R6
+     - Bench runs ``flush_idle`` and ``reconfig``
+     - Passed, RTL and netlists.
+   * - R7
+     - Bench run ``resets``
+     - Passed, RTL and netlists.
+   * - R8
+     - Bench run ``mixed_guard``
+     - Passed, RTL and netlists.
+   * - R9
+     - Power check at the three loads
+     - 7 of 17 SRAMs active at half rate and none when idle; half rate
+       57.2% of full load, idle cells 4.6%.
+   * - R10
+     - Placement, congestion and routing
+     - No global-route overflow against the real track capacity, no router
+       marker, DRC and LVS clean.
+   * - R11
+     - Bench run ``single``
+     - Passed, a triangle a cycle through the four reciprocal units.
+   * - R12
+     - Size check
+     - 121,242 synthesised and 158,367 placed cells, under the 170,000 of
+       the limits.
+   * - R13
+     - Bench run ``resets``; four-state reset check
+     - No transfer in reset; ``tri_ready``, ``rec_valid`` and ``reg_ack``
+       known after reset.
+   * - R14
+     - Clocks check of the whole run
+     - 16 of 16 items passed; port registers within 10.8 ps.
+   * - R15
+     - Post-route cell count
+     - 158,367 cells after 12,265 hold buffers behind the tree and 2,221 at
+       global routing; under the limit.
+   * - R16
+     - Synthesis area and the utilisation script
+     - 63.5% of the outline at synthesis, 70.0% placed, 73.4% routed.
+   * - S1 to S4
+     - Bench runs ``flush_idle``, ``stalls``, ``regs``, ``reconfig``,
+       ``workload``
+     - Passed, RTL and netlists.

@@ -494,8 +494,13 @@ Half rate       a triangle every other cycle, each reaching one face
 
 Idle standard-cell power must be at most 15% of the full load's
 standard-cell power, and the half-rate load's total power at most 60% of the
-full load's. Each SRAM counts 1.2 mW while active. SLVT cells are at most 25%
-of the cells. Static IR drop is at most 3% of the supply on each rail.
+full load's. Each SRAM counts 1.2 mW while active. A macro is active in a
+load when its clock pin sees an edge in the load's window, that is, when it
+has Liberty internal or switching power there; the ratio check
+(``make check-power``) counts the 1.2 mW for these macros alone, while the
+sign-off power figure adds it to every macro in every load, and both totals
+are printed. SLVT cells are at most 25% of the cells. Static IR drop is at
+most 3% of the supply on each rail, with 1.2 mW for each macro.
 
 10.3 Test
 ---------

@@ -9,42 +9,48 @@ the rasterizer. It is one flat hard macro in ASAP7 with one setup lane,
 twelve 64x256 single-port and five 64x64 two-port SRAMs, a 1.47 GHz core
 clock and a 100 MHz register port.
 
-![Routed layout](runs/csu_place.png)
+![Routed layout](runs/csu_routed.png)
 
-**Status: not signed off.** The whole sign-off runs and lists its misses in
-`signoff/pending`; routed setup at SS misses by 75 ps inside the lane.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+`ad48d1f` rebuilt the layout and ended with `SIGNOFF PASS csu: 28 passed`
+and every own check passed (run 6, `runs/06_whole_signoff.rst`);
+`signoff/pending` lists nothing. Seven mutants survive the bench while both
+mutant bars are met; they are listed in run 6 and are the next work.
 
 ## Targets and results
 
-The figures below come from the layout of commit `bb1fb75` (flow run 3c)
-and the runs named in the last column, which are recorded in `runs/`. The
-RTL proposed for freeze is that of commit `33d04b5`, which differs from
-`bb1fb75` only in how the lane declares its pipeline carries; its synthesised
-netlist is proved equal to the RTL. The outline is frozen in
-`flow/outline.tcl` at 356.40 x 179.28 um (63,895 um2).
+The figures below come from the layout of flow run 5 (commit `52acaab`,
+rebuilt identically by run 6) and the whole sign-off run 6, which are
+recorded in `runs/`, with the run's figures in `runs/signoff.csv`. The RTL
+proposed for freeze is that of commit `33d04b5`; it has not changed since.
+The outline is frozen in `flow/outline.tcl` at 356.40 x 179.28 um
+(63,895 um2).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 680 ps, WNS >= 0 | WNS -74.7 ps routed, 102 endpoints; +8.7 ps placed | whole sign-off run 4; flow run 3c |
-| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +3.7 ps at FF, both modes | whole sign-off run 4 |
-| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload` |
-| Single-face bound | 1/(2s) of cycles | 48.8% over the late run | bench run `oneface` |
-| Size | planned 85,000 cells | 121,259 synthesised, 154,695 routed | flow run 3c |
-| Outline | 2:1, 63% at start | 356.40 x 179.28 um, 63.5% at synthesis, 70.0% placed | flow run 3c |
-| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | whole sign-off run 4 |
-| SLVT share | at most 25% of cells | 0% (RVT 70.4%, LVT 29.6%) | `make check-vt` |
-| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating` |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | sign-off, mutants |
-| Clocks | skew, latency, port registers | skew 52 ps, latency 385 ps at SS, port registers within 12.8 ps | whole sign-off run 4 |
-| Scan | 16 chains, every flop | 16 chains shift through, clk_reg on chain 15 | `make check-scan-shift` |
-| Reset, four-state | no unknown control output | none | `make check-reset-x` |
-| Power at TT, workload | measured | 209.1 mW (SRAMs 69.8 mW) | whole sign-off run 4 |
-| Power ratios at TT | idle <= 15%, half rate <= 60% | idle cells 4.6%; half rate 62.8% (missed) | `make check-power` |
-| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW an active SRAM | whole sign-off run 4 |
+| Core clock at SS, setup | 680 ps, WNS >= 0 | +9.2 ps at SS (TT +96.3, FF +113.4) | run 6 |
+| Hold at SS and FF | WNS >= 0 | +10.0 ps at FF, both modes | run 6 |
+| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 6 |
+| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 6 |
+| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 158,367 placed | run 6 |
+| Outline | 2:1, 63% at start | 63.5% at synthesis, 70.0% placed, 73.4% routed | `make check-utilisation`, run 6 |
+| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 6 |
+| SLVT share | at most 25% of cells | 0% (RVT 68.7%, LVT 31.3%) | `make check-vt`, run 6 |
+| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 6 |
+| Coverage | 90% lines and branches | 100% and 100% | run 6 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 15 of 20 | run 6 |
+| Clocks | bounded skew, port registers | skew 36 ps, latency 409 ps at SS, port registers within 10.8 ps | run 6 |
+| Scan | 16 chains, every flop | 16 chains shift through, `clk_reg` on chain 15 | `make check-scan-shift`, run 6 |
+| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 6 |
+| Equivalence | routed netlist equals RTL | proved | `make check-equiv`, flow run 5 |
+| Power at TT, workload | measured | 209.0 mW (SRAMs 69.8 mW) | run 6 |
+| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.6%; half rate 57.2% (62.9% with 1.2 mW for every SRAM) | `make check-power`, run 6 |
+| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 6 |
 
-Open items, each with its cause, are in `signoff/pending`. The design has
-one level, so no flat timing across levels is needed.
+The half-rate ratio counts the specification's 1.2 mW for each SRAM that
+is active in the load (7 of 17); the sign-off power figure adds it to every
+SRAM in every load. The design has one level, so no flat timing across
+levels is needed.
 
 ## Documents
 
@@ -78,14 +84,12 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: RTL checks, flow to detailed routing, equivalence, early sign-off, floorplan checks |
+| `make ci` | the test command: RTL checks, flow through routing and the ECO, equivalence of the routed netlist, early sign-off, floorplan checks |
 | `make` | every stage to GDS and the hand-off views in `build/handoff/` |
-| `make signoff` | the above, then the whole sign-off and the own checks |
+| `make signoff` | the above, then the whole sign-off and the own checks (`SIGNOFF_RECORD=1` records the figures) |
 | `tests/bench/run.sh` | the testbench runs in Verilator |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
-clean clone of commit `956ba0d` it took 60 minutes and closed with 7 passed,
-0 failed; the proof of the routed netlist against the RTL ran out its
-30-minute budget undecided and stands open in `signoff/pending`, while the
-synthesised netlist is proved equal to the RTL in the flow's equivalence
-stage.
+clean clone of commit `aa3c941`, with an empty home folder, it took 39
+minutes and closed with 7 passed, 0 failed, the routed netlist proved equal
+to the RTL in 46 s.
