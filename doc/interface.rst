@@ -337,7 +337,9 @@ register, one cache or one port.
      - It is not taken until the core has received and applied a
        configuration.
    * - Register request in the first cycle after ``rst_reg_n`` ends
-     - It is acknowledged two cycles later and reads the default values.
+     - It is acknowledged two cycles later. A configuration register reads
+       its default value. A counter reads the latest copy sent from the
+       core, which may already hold the core's count.
    * - Reset of one domain during a configuration handshake
      - The handshake returns to idle on both sides. After ``rst_n`` alone
        the core asks for the configuration again. After ``rst_reg_n`` alone

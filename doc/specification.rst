@@ -204,7 +204,9 @@ before them:
   it. Back-pressure on the record port alone never closes a batch.
 
 Records of triangles accepted before the change always use the configuration
-that was in force when they were accepted.
+that was in force when they were accepted. This holds for ``IDLE_TIME`` too:
+in the cycle in which a new configuration is applied the idle timer is still
+compared with the old value, and the new value holds from the next cycle.
 
 4. Arithmetic
 =============
@@ -346,7 +348,8 @@ ends, the core asks the register domain for the configuration and keeps
 ``tri_ready`` low until a snapshot has arrived and been applied.
 
 A reset of the register domain alone restores the register defaults and
-clears the counter copies. When it ends, the register domain sends its
+clears the counter copies, which the next snapshot from the core refreshes,
+possibly in the first cycle after the reset. When it ends, the register domain sends its
 defaults to the core as a new configuration, which the core applies behind
 the triangles already accepted. A snapshot that the core has already copied
 is still applied first.

@@ -60,7 +60,7 @@ Coverage, lines and branches    100%, 100%          100%, 100%
 ==============================  ==================  ==========================
 
 Seven mutants survived the bench, two of the 30 and five of the 20 control
-mutants. They are listed in section 5.
+mutants. They, and the test that followed, are given in section 5.
 
 3. Own Checks
 =============
@@ -134,3 +134,41 @@ Mutant     Set       Change
 109        control   ``csu_lane.sv:72``, ``cull_now[27]`` stuck at 0 in
                      ``kept``
 =========  ========  ====================================================
+
+After run 6, one test was added to bench run ``flush_idle``: ``IDLE_TIME``
+is changed from 1 to 0 while triangles stall in the pipeline behind record
+back-pressure, the open batches of the triangles taken before the write must
+close in the first empty cycle without a flush, and the records of the
+triangle taken after it must wait for the flush. It catches mutant 95, whose
+core takes the new idle time before the configuration is applied.
+``signoff run signoff/csu.toml --only bench,mutants`` on that bench caught 28
+of 30 and 16 of 20 mutants, with bench 15 of 15 items. The bench was not yet
+run on the netlists (gatesim) with this test.
+
+No test was found for the other six, for the reasons below. Each was worked
+out from the RTL and the documents; mutant 27 was also simulated.
+
+* 17: whether a 7-bit count is at least 2 does not depend on bit 0, so the
+  mutant is equal to the design.
+* 27: for the operand bits 111 the mutant gives a Booth digit of minus zero;
+  the row loses one and the next row's free bit gains it, so the sum of the
+  rows, and the product, are unchanged. 20 million random operand pairs
+  through two copies of ``csu_fp_mul``, one with the mutated digits, gave no
+  difference.
+* 91: ``tri_ready`` is high only at an occupancy of 63 or less, so the
+  occupancy never exceeds 64 and the compare is always true.
+* 102 and 109: the mutants only give stage 27 and stage 28 carry registers
+  extra clock edges, and every value read from them is loaded again at the
+  same edge or read only while ``out_valid`` is high. They change power,
+  never a port.
+* 97: the counter copies follow the core's snapshot at every ``clk_reg``
+  cycle instead of once a handshake, so reads are about two cycles fresher.
+  The interface guide bounds a copy's age at 2 us and requires that it
+  never decreases, which the mutant meets, so a test of exact cycles would
+  test the RTL rather than the documents.
+
+The same work found that a counter read in the first cycle after
+``rst_reg_n`` returns the core's count, where the interface guide said that
+such a read returns the default values. The guide and the specification now
+say that a counter reads the latest copy from the core, which may already
+have been refreshed. No bench run reads a counter in that cycle.

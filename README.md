@@ -14,8 +14,9 @@ clock and a 100 MHz register port.
 **Status: signed off.** `make signoff` from a clean checkout of commit
 `ad48d1f` rebuilt the layout and ended with `SIGNOFF PASS csu: 28 passed`
 and every own check passed (run 6, `runs/06_whole_signoff.rst`);
-`signoff/pending` lists nothing. Seven mutants survive the bench while both
-mutant bars are met; they are listed in run 6 and are the next work.
+`signoff/pending` lists nothing. A bench test added after run 6 catches one
+more mutant; of the six that survive, five change no port under any input
+and one changes only what the interface guide leaves free (run 6, section 5).
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ The outline is frozen in `flow/outline.tcl` at 356.40 x 179.28 um
 | SLVT share | at most 25% of cells | 0% (RVT 68.7%, LVT 31.3%) | `make check-vt`, run 6 |
 | Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 6 |
 | Coverage | 90% lines and branches | 100% and 100% | run 6 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 15 of 20 | run 6 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 15 of 20; 16 of 20 with the added `flush_idle` test | run 6; bench and mutants after it |
 | Clocks | bounded skew, port registers | skew 36 ps, latency 409 ps at SS, port registers within 10.8 ps | run 6 |
 | Scan | 16 chains, every flop | 16 chains shift through, `clk_reg` on chain 15 | `make check-scan-shift`, run 6 |
 | Reset, four-state | no unknown control output | none | `make check-reset-x`, run 6 |
