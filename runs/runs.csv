@@ -9,3 +9,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 3c,bb1fb75,final,-82.6,-1925.1,-2.7,0,0,154695,25720.5
 4,bb1fb75,signoff,-74.7,-1334.0,3.7,0,0,154695,25720.5
 5,a6cfde4,final,0.3,0.0,2.2,0,0,158367,26037.5
+6,ad48d1f,signoff,9.2,0.0,10.0,0,0,158367,26037.5
