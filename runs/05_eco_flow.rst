@@ -24,7 +24,7 @@ The wire delay on these long nets was about 90 ps more than the estimates
 of placement and the tree had priced, so repair there aimed at the wrong
 paths. At global routing the estimate read -145 ps on another path, and the
 setup repair at that stage was taken back because its hold buffers cost
-slack (route log of run 3c, RSZ-9930).
+slack (route log of run 3c).
 
 2. Changes
 ==========
