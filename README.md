@@ -91,6 +91,7 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 | `tests/bench/run.sh` | the testbench runs in Verilator |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
-clean clone of commit `aa3c941`, with an empty home folder, it took 39
+clean clone of commit `57a7f28`, with an empty home folder, it took 38
 minutes and closed with 7 passed, 0 failed, the routed netlist proved equal
-to the RTL in 46 s.
+to the RTL in 44 s and 24 own-check cases passed. The later commits change
+only records and documents.
