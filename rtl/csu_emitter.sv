@@ -315,8 +315,16 @@ module csu_emitter #(
   // -------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // The synchronised reset starts unknown, so the checks wait until it has
+  // been seen asserted once.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (32'(state.batch_count) + 32'(close_total) > BATCH_SLOTS)
         $error("closed batch queue overflow");
       for (int t = 0; t < 2; t++)

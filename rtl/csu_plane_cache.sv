@@ -232,8 +232,16 @@ module csu_plane_cache #(
   // -------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // The synchronised reset starts unknown, so the checks wait until it has
+  // been seen asserted once.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (do_read && batch_count == 2'd0)
         $error("face %0d: read with no closed batch", FACE);
       if ((close_full || close_short) && batch_count == 2'd3 && !(do_read && read_last))
