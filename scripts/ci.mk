@@ -6,6 +6,7 @@ include scripts/checks.mk
 include scripts/cases.mk
 include tools/equiv.mk
 include scripts/signoff.mk
+include scripts/random_start.mk
 
 CI_JOBS        ?= 4
 CI_LOGS        ?= build/ci
@@ -25,7 +26,8 @@ ci:
 	  equivalence='$(MAKE) check-equiv EQUIV_THREADS=$(CI_JOBS)' \
 	  early='$(MAKE) ci-early' \
 	  floorplan='$(MAKE) check-floorplan' \
-	  cases='$(MAKE) check-cases'
+	  cases='$(MAKE) check-cases' \
+	  random_start='$(MAKE) check-random-start; status=$$?; $(MAKE) check-random-start-case && exit $$status'
 
 # ----------------------------------------------------------------------------
 # Steps
