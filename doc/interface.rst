@@ -291,6 +291,16 @@ cycles. A read returns the latest copy, which is at most 2 us old, never
 decreases between resets of either domain, and equals the core's count once
 the core has been idle for 1 us.
 
+A read returns the copy as it stands after the ``clk_reg`` edge at which its
+request is taken. That copy comes from a core snapshot taken more than two
+``clk_reg`` periods (20 ns) before this edge, because a copy is refreshed
+only once a handshake, from the snapshot that the handshake carries
+(specification, section 7.2). A transfer on the triangle or record port
+therefore shows in ``TRI_COUNT`` or ``REC_COUNT`` only in reads whose
+request is taken more than 20 ns after the transfer, and in every read whose
+request is taken more than 2 us after it. These limits hold from 2 us after
+the end of a reset of either domain.
+
 6. Requests that meet
 =====================
 
@@ -325,7 +335,7 @@ register, one cache or one port.
      - Nothing closes. ``CTRL.flush`` clears when the snapshot is applied.
    * - Register read of a counter that is counting
      - The read returns the latest copy sent from the core, which never
-       decreases and is at most 2 us old.
+       decreases and whose age lies within the limits of section 5.3.
    * - Read and write of one face's cache in one cycle
      - The read is made and the arriving record waits in the landing
        register. A second arriving record while it waits makes the cache

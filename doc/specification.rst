@@ -332,6 +332,18 @@ register domain sends a new snapshot when a write has been made since the
 last one was taken. Counters cross back to the register domain by a second
 handshake of the same kind. Every synchroniser has two stages.
 
+The core takes a snapshot of its five counters when its synchronised
+counter acknowledge is low and the previous handshake has ended, and raises
+its counter request in the next cycle. The register domain refreshes all
+five counter copies at once, at the ``clk_reg`` edge that follows the first
+cycle in which it sees the synchronised request high, and raises its
+acknowledge at that same edge. The copies are refreshed at no other edge, so
+each handshake refreshes them once and they hold the snapshot until the next
+handshake. Because the request passes two synchroniser stages first, a
+refresh comes more than two ``clk_reg`` periods after the snapshot that it
+copies. The age limits that follow at the register port are given in
+section 5.3 of the interface guide.
+
 7.3 Resets
 ----------
 
@@ -480,6 +492,26 @@ signal, and a gate for each SRAM, enabled by its access. A macro's clock pin
 therefore sees an edge only in a cycle in which the macro is read or
 written. The registers of the triangle and record ports take their clock
 from the ungated tree, close to the mean arrival.
+
+Each stage s of a setup lane holds three groups of registers behind gates of
+their own. A group loads at a ``clk`` edge only when stage s - 1 (the grant,
+for stage 0) held the item given in the table below in the cycle that the
+edge ends.
+
+==========  ===================================================  ==========================================
+Group       Item held by stage s - 1                             Contents
+==========  ===================================================  ==========================================
+Control     a valid item                                         face, clip, cull-mode and cull bits
+Carry       a valid item that is not culled in stage s - 1       primitive ID, values carried to the record
+Setup       a valid setup that is neither a clip record nor      operands and results of the setup
+            culled in stage s - 1
+==========  ===================================================  ==========================================
+
+The area decides the cull in stage 14, so a culled setup clocks no carry or
+setup register from stage 15 on, and an idle lane clocks none. Assertions in
+the lane RTL check the carry rule at every stage from 15 to L - 1 in
+simulation, reading the valid and cull bits of the stage before rather than
+the gate enable. Synthesis leaves them out.
 
 10.2 Power
 ----------

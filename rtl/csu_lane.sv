@@ -343,6 +343,28 @@ module csu_lane
   end
 
   // ---------------------------------------------------------------------------
+  // Carry load checks
+  // ---------------------------------------------------------------------------
+
+  // These read valid and the cull bits themselves rather than kept, so that
+  // a fault in a carry gate's enable term is not repeated in its check.
+  for (genvar s = CULL_STAGE + 1; s < L; s++) begin : g_carry_check
+    if (s == CULL_STAGE + 1) begin : g_first
+      always @(posedge carry_clk[s]) begin
+        if (rst_n && !test_enable)
+          assert (valid[s-1] && (clip_q[s-1] || !cull_area))
+            else $error("lane carry stage %0d loaded without a kept triangle in stage %0d", s, s - 1);
+      end
+    end else begin : g_later
+      always @(posedge carry_clk[s]) begin
+        if (rst_n && !test_enable)
+          assert (valid[s-1] && !cull_q[s-1])
+            else $error("lane carry stage %0d loaded without a kept triangle in stage %0d", s, s - 1);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // 1/area
   // ---------------------------------------------------------------------------
 
