@@ -31,6 +31,7 @@ run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) >
 # LAYOUT_CTS_ARGS is added to the tree builder's options.
 export LAYOUT_ESTIMATE_TCL ?= tools/estimate.tcl
 export LAYOUT_CTS_ARGS     ?=
+export LAYOUT_TREE_TCL     ?= tools/tree.tcl
 
 # Timing ECO on the routed database (tools/eco.tcl, the layout tool's
 # repair_routed_timing): at most ECO_ROUNDS rounds, each kept only if it
