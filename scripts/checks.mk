@@ -51,7 +51,8 @@ CHECK_LOADS       ?= workload idle halfrate
 check_env = CHECK_LEFS='$(CHECK_LEFS)' CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: own-checks check-floorplan check-clocks check-vt check-gating check-utilisation \
-        check-scan-shift check-reset-x check-power check-cases
+        check-scan-shift check-reset-x check-power check-cases report-hold-buffers \
+        report-hold-correlation report-slack-correlation
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design
@@ -159,3 +160,62 @@ check-views:
 
 own-checks: check-floorplan check-clocks check-vt check-gating check-utilisation \
             check-scan-shift check-reset-x check-power check-views
+
+# ----------------------------------------------------------------------------
+# Hold buffers by endpoint, and the hold misses without them, per mode
+# ----------------------------------------------------------------------------
+
+HOLD_REPORT_DB ?= $(FLOW_OUT)/eco/csu.odb
+
+report-hold-buffers:
+	@mkdir -p $(CHECK_OUT)
+	@for mode in func shift; do \
+	  $(check_env) CHECK_DB=$(HOLD_REPORT_DB) CHECK_MODE=$$mode CHECK_HOLD_MARGIN=$(HOLD_SLACK_MARGIN) \
+	  CHECK_SS_LIBS='$(SLOW_LIBERTY) $(MACRO_LIBERTY)' CHECK_FF_LIBS='$(FAST_LIBERTY) $(MACRO_LIBERTY)' \
+	  CHECK_FUNC_SDC=constraints/csu_func.sdc CHECK_SHIFT_SDC=constraints/csu_shift.sdc \
+	  CHECK_WIRE_RC=$(CHECK_WIRE_RC) CHECK_ESTIMATE_TCL='$(LAYOUT_ESTIMATE_TCL)' \
+	  $(call check_layout,scripts/hold_buffers.tcl,$(CHECK_OUT)/hold_buffers_$$mode.log) \
+	    || { tail -5 $(CHECK_OUT)/hold_buffers_$$mode.log; exit 1; }; \
+	  sed -n '/^hold buffers/,$$p' $(CHECK_OUT)/hold_buffers_$$mode.log | grep -v '^\['; \
+	done
+
+# ----------------------------------------------------------------------------
+# Correlation of the flow's timing with extraction and with sign-off
+# ----------------------------------------------------------------------------
+
+# Hold slack on the placement estimates against the extracted routed wires
+report-hold-correlation:
+	@mkdir -p $(CHECK_OUT)
+	@$(check_env) CHECK_DB=$(HOLD_REPORT_DB) \
+	  CHECK_SS_LIBS='$(SLOW_LIBERTY) $(MACRO_LIBERTY)' CHECK_FF_LIBS='$(FAST_LIBERTY) $(MACRO_LIBERTY)' \
+	  CHECK_SDC=constraints/csu_func.sdc CHECK_WIRE_RC=$(CHECK_WIRE_RC) CHECK_RCX=$(CHECK_RCX) \
+	  CHECK_ESTIMATE_TCL='$(LAYOUT_ESTIMATE_TCL)' \
+	  $(call check_layout,scripts/hold_correlation.tcl,$(CHECK_OUT)/hold_correlation.log) \
+	    || { tail -5 $(CHECK_OUT)/hold_correlation.log; exit 1; }
+	@grep -E '^(corner|FAIL)' $(CHECK_OUT)/hold_correlation.log
+
+# The final layout timed three ways at SS and FF: the flow's extraction, the
+# open extractor with the tech LEF's cut values, and sign-off's own SPEF
+# files (SLACK_SPEF_DIR, the parasitics folder of a sign-off run).
+SLACK_SPEF_DIR ?= build/signoff_full/parasitics
+slack_env = CHECK_LEFS='$(CHECK_LEFS)' CHECK_WIRE_RC=$(CHECK_WIRE_RC) CHECK_RCX=$(CHECK_RCX) \
+            CHECK_SDC=constraints/csu_func.sdc
+
+report-slack-correlation:
+	@mkdir -p $(CHECK_OUT)
+	@for corner in ss ff; do \
+	  libs='$(SLOW_LIBERTY) $(MACRO_LIBERTY)'; spef=SS.spef; \
+	  if [ $$corner = ff ]; then libs='$(FAST_LIBERTY) $(MACRO_LIBERTY)'; spef=FF.spef; fi; \
+	  test -s $(SLACK_SPEF_DIR)/$$spef || { echo "FAIL: no $(SLACK_SPEF_DIR)/$$spef"; exit 1; }; \
+	  $(slack_env) CHECK_DB=$(FLOW_OUT)/final/csu.odb CHECK_LIBS="$$libs" CHECK_HOW=extract CHECK_CORNER=$$corner \
+	    $(call check_layout,scripts/slack_correlation.tcl,$(CHECK_OUT)/slack_extract_$$corner.log) || exit 1; \
+	  for how in rcx spef; do \
+	    $(slack_env) CHECK_DEF=$(FLOW_OUT)/final/csu.def CHECK_LIBS="$$libs" CHECK_HOW=$$how CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(SLACK_SPEF_DIR)/$$spef openroad -threads $(CHECK_THREADS) -no_init -exit \
+	    scripts/slack_correlation.tcl > $(CHECK_OUT)/slack_$${how}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  for how in extract rcx spef; do \
+	    grep -h ' slack ' $(CHECK_OUT)/slack_$${how}_$$corner.log | grep -v '^\[' \
+	      | awk -v c=$$corner '(c == "ss" && $$3 == "setup") || (c == "ff" && $$3 == "hold")' | sort -k6 -g | head -1; \
+	  done; \
+	done
