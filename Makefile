@@ -51,12 +51,12 @@ FLOORPLAN_SETTINGS = $(NUM_LANES) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(COR
                     $(FACE_CHANNEL) $(BUFFER_CHANNEL) $(BUFFER_OFFSET_X) $(BUFFER_OFFSET_Y) \
                     $(MIN_ROW_WIDTH) $(TAP_CELL) $(TAP_DISTANCE) $(SOUTH_PIN_LAYER) $(WEST_PIN_LAYER) \
                     $(GRID_M5_PITCH) $(GRID_M6_PITCH) $(GRID_M7_PITCH) "$$($(LAYOUT_TOOL) -version)"
-PLACE_SETTINGS    = $(SCAN_CHAINS) $(SCAN_BUFFER) $(PLACE_DENSITY) $(PLACE_SEED) '$(DONT_USE_CELLS)' \
+PLACE_SETTINGS    = $(SCAN_CHAINS) $(SCAN_BUFFER) $(PLACE_DENSITY) $(PLACE_SEED) '$(DONT_USE_CELLS)' '$(HOLD_CELLS)' \
                     $(SETUP_SLACK_MARGIN)
 CTS_SETTINGS      = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) '$(LAYOUT_CTS_ARGS)' \
-                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER)
+                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_TAP) $(SRAM_CLOCK_TAP_DELAY) '$(HOLD_CELLS)'
 ROUTE_SETTINGS    = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENT) \
-                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
+                    $(SETUP_SLACK_MARGIN) $(ROUTE_HOLD_MARGIN)
 ECO_SETTINGS      = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(ECO_OPTIONS)'
 FINAL_SETTINGS    = $(FILL_CELLS) $(CELL_GDS) $(GDS_ALLOW_EMPTY)
 
@@ -99,7 +99,7 @@ $(FLOW_DIR)/place/done: $(FLOW_DIR)/place/inputs.sha
 
 # Clock trees, then repair at SS and FF with the port budgets behind the tree
 $(FLOW_DIR)/cts/inputs.sha: FORCE $(FLOW_DIR)/place/done
-	$(call stamp,$@,$(FLOW_DIR)/place/csu.odb $(COMMON_SCRIPTS) flow/cts.tcl,$(CTS_SETTINGS))
+	$(call stamp,$@,$(FLOW_DIR)/place/csu.odb $(COMMON_SCRIPTS) flow/cts.tcl $(LAYOUT_TREE_TCL),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/cts/done: $(FLOW_DIR)/cts/inputs.sha
 	$(call timed,cts,STAGE=cts $(call run_layout,flow/cts.tcl,$(FLOW_DIR)/cts/cts.log))

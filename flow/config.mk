@@ -102,13 +102,22 @@ export CTS_ROOT_BUFFER    = BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW       = 25
 export CTS_WIRE_LAYER     = M5
 
+# Early arrival at the fast corner by which each SRAM's clock leads the
+# register tree, so that its 50 ps input hold needs no buffers
+export SRAM_CLOCK_ADVANCE = 60
+export SRAM_CLOCK_TAP     = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_TAP_DELAY = 15
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
-export HOLD_BUFFER        = BUFx2_ASAP7_75t_R
+export HOLD_SLACK_MARGIN  = 5
+export ROUTE_HOLD_MARGIN  = 0
+# The kit's delay cells, barred from synthesis with the other weak cells,
+# serve hold repair: one HB4 gives twice a BUFx2's delay for 1.4 times its area.
+export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -74,6 +74,7 @@ proc set_layer_parasitics {} {
 
 proc set_dont_use_cells {} {
     set_dont_use $::env(DONT_USE_CELLS)
+    unset_dont_use $::env(HOLD_CELLS)
 }
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,8 @@ load_stage floorplan
 set_layer_parasitics
 load_constraints
 set_dont_use_cells
+# Delay cells are for hold repair, which starts behind the tree
+set_dont_use $::env(HOLD_CELLS)
 
 # ----------------------------------------------------------------------------
 # Placement for the chain order

@@ -20,7 +20,9 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+# Global-route estimates foretell hold no better than the tree's, and the
+# ECO stage repairs hold on extracted wires, so only misses are mended here.
+repair_timing -hold  -hold_margin  $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 
