@@ -133,18 +133,32 @@ $(FLOW_DIR)/final/done: $(FLOW_DIR)/final/inputs.sha
 	    >> $(FLOW_DIR)/final/final.log 2>&1)
 	@touch $@
 
-# LEF and Liberty at SS and FF, one session a corner
-$(FLOW_DIR)/views/inputs.sha: FORCE $(FLOW_DIR)/final/done
-	$(call stamp,$@,$(FLOW_DIR)/final/csu.odb $(COMMON_SCRIPTS) flow/views.tcl,)
+# LEF and Liberty at SS and FF and the clock arrivals at SS, FF and TT, one
+# session a corner; then the stand-alone SDC of each mode
+TYPICAL_LIBERTY = $(strip $(call liberty_set,TT))
+VIEW_THREADS   ?= 4
+VIEW_CORNERS    = ss ff tt
 
+$(FLOW_DIR)/views/inputs.sha: FORCE $(FLOW_DIR)/final/done
+	$(call stamp,$@,$(FLOW_DIR)/final/csu.odb $(COMMON_SCRIPTS) $(SHIFT_SDC_FILE) flow/views.tcl \
+	    scripts/handoff_sdc.py,$(TYPICAL_LIBERTY))
+
+# The thread count is the stage's own, so that it reaches no other stamp.
+$(FLOW_DIR)/views/done: private THREADS = $(VIEW_THREADS)
 $(FLOW_DIR)/views/done: $(FLOW_DIR)/views/inputs.sha
-	@mkdir -p $(FLOW_DIR)/views
-	@grep -v set_driving_cell $(SDC_FILE) > $(FLOW_DIR)/views/csu_views.sdc
-	$(call timed,views,STAGE=views VIEW_CORNER=ss $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views/views_ss.log) && \
-	    STAGE=views VIEW_CORNER=ff $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views/views_ff.log))
+	$(call timed,views,for corner in $(VIEW_CORNERS); do \
+	    STAGE=views VIEW_CORNER=$$corner TYPICAL_LIBERTY='$(TYPICAL_LIBERTY)' \
+	    $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views/views_$$corner.log) || exit 1; done)
 	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/csu.sdc
+	@for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(SDC_FILE) || echo $(SHIFT_SDC_FILE)); \
+	  $(PYTHON_EXE) scripts/handoff_sdc.py --sdc $$sdc --slow $(FLOW_DIR)/views/ports_ss.txt \
+	    --fast $(FLOW_DIR)/views/ports_ff.txt --layout $(FLOW_DIR)/final/csu.odb \
+	    --output $(HANDOFF_DIR)/csu_$$mode.sdc || exit 1; \
+	done
 	@cp $(FLOW_DIR)/final/csu.gds $(FLOW_DIR)/final/csu.v $(FLOW_DIR)/final/csu.def \
-	    $(FLOW_DIR)/final/csu.spef $(FLOW_DIR)/final/csu.sdc $(FLOW_DIR)/views/csu.lef \
+	    $(FLOW_DIR)/final/csu.spef $(FLOW_DIR)/views/csu.lef \
 	    $(FLOW_DIR)/views/csu_ss.lib $(FLOW_DIR)/views/csu_ff.lib $(HANDOFF_DIR)/
 	@touch $@
 
