@@ -15,6 +15,11 @@ case_inputs = CHECK_OUT=$(CASE_DIR)/$(1) CHECK_SYNTH=$(CASE_DIR)/good.v \
               CHECK_HALO_UM=1 CHECK_MIN_LAYER=M2 CHECK_MAX_LAYER=M7 \
               MACRO_MODELS=rtl/macro_models/fakeram7_64x256.sv
 
+# The views cases are hand-written views of a three-pin block, each bad one
+# the good folder with one file replaced (tests/cases/checks/views/cases.txt).
+VIEW_CASE_DIR    = tests/cases/checks/views
+view_case_inputs = CHECK_PORTS='ss=$(VIEW_CASE_DIR)/ports_ss.txt ff=$(VIEW_CASE_DIR)/ports_ff.txt'
+
 CASE_CHECKS = check-floorplan check-clocks check-vt check-gating check-utilisation \
               check-scan-shift check-reset-x
 
@@ -71,25 +76,29 @@ check-cases: $(CASE_DIR)/good.def
 	else \
 	  echo "FAIL case power_table: check_power failed for another reason (see $(CASE_DIR)/power_table.log)"; failed=1; \
 	fi; \
-	for view in good bad; do \
-	  rm -rf $(CASE_DIR)/views_$$view && mkdir -p $(CASE_DIR)/views_$$view && \
-	  for ext in gds v def spef sdc; do echo "placeholder of the views case" > $(CASE_DIR)/views_$$view/csu.$$ext; done && \
-	  cp tests/cases/checks/views/csu.lef tests/cases/checks/views/csu_ss.lib $(CASE_DIR)/views_$$view/ || failed=1; \
-	done; \
-	cp tests/cases/checks/views/csu_ff.lib $(CASE_DIR)/views_good/csu_ff.lib; \
-	cp tests/cases/checks/views/csu_ff_slow.lib $(CASE_DIR)/views_bad/csu_ff.lib; \
-	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views CHECK_HANDOFF=$(CASE_DIR)/views_good \
+	rm -rf $(CASE_DIR)/views_good && mkdir -p $(CASE_DIR)/views_good && \
+	for name in csu.gds csu.v csu.def csu.spef csu_func.sdc csu_shift.sdc; do \
+	  echo "placeholder of the views case" > $(CASE_DIR)/views_good/$$name; done && \
+	cp $(addprefix $(VIEW_CASE_DIR)/,csu.lef csu_ss.lib csu_ff.lib) $(CASE_DIR)/views_good/ || failed=1; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views $(view_case_inputs) CHECK_HANDOFF=$(CASE_DIR)/views_good \
 	    > $(CASE_DIR)/views_good.log 2>&1; then \
 	  echo "PASS good views: check-views"; \
 	else \
 	  echo "FAIL good views: check-views (see $(CASE_DIR)/views_good.log)"; failed=1; \
 	fi; \
-	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views CHECK_HANDOFF=$(CASE_DIR)/views_bad \
-	    > $(CASE_DIR)/views_bad.log 2>&1; then \
-	  echo "FAIL case views_slow_ff: check-views passed a bad input"; failed=1; \
-	elif grep -q "FF values are not below SS" $(CASE_DIR)/views_bad.log; then \
-	  echo "PASS case views_slow_ff: check-views fails with 'FF values are not below SS'"; \
-	else \
-	  echo "FAIL case views_slow_ff: check-views failed for another reason (see $(CASE_DIR)/views_bad.log)"; failed=1; \
-	fi; \
+	while IFS='|' read -r name target replacement expect; do \
+	  name=$$(echo $$name); target=$$(echo $$target); replacement=$$(echo $$replacement); \
+	  expect=$$(echo $$expect); \
+	  case "$$name" in ""|\#*) continue;; esac; \
+	  rm -rf $(CASE_DIR)/$$name && cp -r $(CASE_DIR)/views_good $(CASE_DIR)/$$name && \
+	  cp $(VIEW_CASE_DIR)/$$replacement $(CASE_DIR)/$$name/$$target || { failed=1; continue; }; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views $(view_case_inputs) CHECK_HANDOFF=$(CASE_DIR)/$$name \
+	      > $(CASE_DIR)/$$name.log 2>&1; then \
+	    echo "FAIL case $$name: check-views passed a bad input"; failed=1; \
+	  elif grep -q -- "$$expect" $(CASE_DIR)/$$name.log; then \
+	    echo "PASS case $$name: check-views fails with '$$expect'"; \
+	  else \
+	    echo "FAIL case $$name: check-views failed without '$$expect' (see $(CASE_DIR)/$$name.log)"; failed=1; \
+	  fi; \
+	done < $(VIEW_CASE_DIR)/cases.txt; \
 	exit $$failed

@@ -51,7 +51,7 @@ CHECK_LOADS       ?= workload idle halfrate
 check_env = CHECK_LEFS='$(CHECK_LEFS)' CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: own-checks check-floorplan check-clocks check-vt check-gating check-utilisation \
-        check-scan-shift check-reset-x check-power check-cases report-hold-buffers \
+        check-scan-shift check-reset-x check-power check-views check-cases report-hold-buffers \
         report-hold-correlation report-slack-correlation
 
 # ----------------------------------------------------------------------------
@@ -148,15 +148,21 @@ check-power:
 	  $(foreach load,$(CHECK_LOADS),$(load)=build/signoff_power_$(load)/report.json)
 
 # ----------------------------------------------------------------------------
-# Hand-off views: files present, LEF at the frozen outline, Liberty pins as
-# the LEF's, each corner's view written with its own corner alone
+# Hand-off views: files present, stand-alone SDCs, LEF at the frozen
+# outline, Liberty pins as the LEF's, each corner's view written with its own
+# corner alone, and the arcs within the port budgets
 # ----------------------------------------------------------------------------
 
 CHECK_HANDOFF ?= build/handoff
 CHECK_OUTLINE ?= $(shell awk '/^set die_area/ {gsub(/[{}]/, ""); print $$5 "x" $$6}' flow/outline.tcl)
+CHECK_PORTS   ?= ss=$(FLOW_OUT)/views/ports_ss.txt ff=$(FLOW_OUT)/views/ports_ff.txt
+CHECK_CONSTANT ?= scan_en test_mode
+CHECK_DERATE  ?= 0.95 1.05
 
 check-views:
-	@$(PYTHON) scripts/check_views.py --dir $(CHECK_HANDOFF) --top $(DESIGN_TOP) --size $(CHECK_OUTLINE)
+	@$(PYTHON) scripts/check_views.py --dir $(CHECK_HANDOFF) --top $(DESIGN_TOP) --size $(CHECK_OUTLINE) \
+	  --limits signoff/csu.limits.toml --allow signoff/csu.toml --ports $(CHECK_PORTS) \
+	  --constant $(CHECK_CONSTANT) --derate $(CHECK_DERATE)
 
 own-checks: check-floorplan check-clocks check-vt check-gating check-utilisation \
             check-scan-shift check-reset-x check-power check-views

@@ -1,4 +1,4 @@
-# Hand-written case for check_views.py: a two-pin block at the outline
+# Hand-written case for check_views.py: a three-pin block at the outline
 VERSION 5.8 ;
 MACRO csu
   CLASS BLOCK ;
@@ -7,6 +7,10 @@ MACRO csu
     DIRECTION INPUT ;
     USE SIGNAL ;
   END clk
+  PIN rec_ready
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END rec_ready
   PIN rec_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
