@@ -18,7 +18,7 @@ RTL_SOURCES = $(filter %_pkg.sv,$(VERILOG_FILES)) $(filter-out %_pkg.sv,$(VERILO
 
 .PHONY: all ci signoff signoff-checks synth floorplan place cts route eco final views pictures equivalence runs clean FORCE
 
-all: final views pictures
+all: final views pictures handoff-power
 ci: eco equivalence
 signoff: all signoff-checks
 

@@ -51,8 +51,8 @@ CHECK_LOADS       ?= workload idle halfrate
 check_env = CHECK_LEFS='$(CHECK_LEFS)' CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: own-checks check-floorplan check-clocks check-vt check-gating check-utilisation \
-        check-scan-shift check-reset-x check-power check-views check-cases report-hold-buffers \
-        report-hold-correlation report-slack-correlation
+        check-scan-shift check-reset-x check-power check-views check-cases handoff-power \
+        report-hold-buffers report-hold-correlation report-slack-correlation
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design
@@ -136,16 +136,29 @@ check-reset-x: $(CELL_MODELS)
 # Power at the three loads
 # ----------------------------------------------------------------------------
 
-# Each load is the sign-off's power check on its own bench run.
-check-power:
-	@for load in $(CHECK_LOADS); do \
-	  signoff run signoff/csu.toml --only power -D load=$$load -j $(CHECK_THREADS) \
-	    --out build/signoff_power_$$load > build/signoff_power_$$load.log 2>&1; \
-	  tail -1 build/signoff_power_$$load.log; \
-	done
-	@$(PYTHON) scripts/check_power.py --idle-pct $(CHECK_IDLE_PCT) --half-pct $(CHECK_HALF_PCT) \
-	  --limits signoff/csu.limits.toml \
-	  $(foreach load,$(CHECK_LOADS),$(load)=build/signoff_power_$(load)/report.json)
+# Each load is the sign-off's power check on its own bench run. The runs are
+# files, so check-power and the hand-off report share them; they run again
+# when the layout, the bench or the sign-off settings change. A failed run
+# keeps its folder and log but not its report, so that it runs again.
+POWER_RUNS    = $(foreach load,$(CHECK_LOADS),build/signoff_power_$(load)/report.json)
+POWER_INPUTS  = $(FLOW_OUT)/final/done signoff/csu.toml signoff/csu.limits.toml design.json \
+                $(wildcard tb/*) $(wildcard constraints/*.sdc)
+POWER_REPORT ?= build/handoff/csu_power.txt
+
+build/signoff_power_%/report.json: $(POWER_INPUTS)
+	@signoff run signoff/csu.toml --only power -D load=$* -j $(CHECK_THREADS) \
+	  --out build/signoff_power_$* > build/signoff_power_$*.log 2>&1 || { rm -f $@; tail -1 build/signoff_power_$*.log; exit 1; }
+	@tail -1 build/signoff_power_$*.log
+
+power_arguments = --idle-pct $(CHECK_IDLE_PCT) --half-pct $(CHECK_HALF_PCT) --limits signoff/csu.limits.toml \
+                  $(foreach load,$(CHECK_LOADS),$(load)=build/signoff_power_$(load)/report.json)
+
+check-power: $(POWER_RUNS)
+	@$(PYTHON) scripts/check_power.py $(power_arguments)
+
+handoff-power: $(POWER_RUNS)
+	@mkdir -p $(dir $(POWER_REPORT))
+	@$(PYTHON) scripts/check_power.py $(power_arguments) --report $(POWER_REPORT)
 
 # ----------------------------------------------------------------------------
 # Hand-off views: files present, stand-alone SDCs, LEF at the frozen
