@@ -16,7 +16,8 @@ include tools/tools.mk
 
 RTL_SOURCES = $(filter %_pkg.sv,$(VERILOG_FILES)) $(filter-out %_pkg.sv,$(VERILOG_FILES))
 
-.PHONY: all ci signoff signoff-checks synth floorplan place cts route eco final views pictures equivalence runs clean FORCE
+.PHONY: all ci signoff signoff-checks synth floorplan place cts route eco final views pictures equivalence runs \
+        handoff-figures clean FORCE
 
 all: final views pictures handoff-power
 ci: eco equivalence
@@ -161,6 +162,24 @@ $(FLOW_DIR)/views/done: $(FLOW_DIR)/views/inputs.sha
 	    $(FLOW_DIR)/final/csu.spef $(FLOW_DIR)/views/csu.lef \
 	    $(FLOW_DIR)/views/csu_ss.lib $(FLOW_DIR)/views/csu_ff.lib $(HANDOFF_DIR)/
 	@touch $@
+
+# Layout figures of doc/integration.rst. The IR drop is the sign-off's own
+# check on the workload load, in a run of its own.
+FIGURES_DIR = build/handoff_figures
+IR_RUN      = build/signoff_ir
+
+$(IR_RUN)/report.json: $(FLOW_DIR)/final/done signoff/csu.toml signoff/csu.limits.toml design.json \
+                       $(wildcard tb/*) $(wildcard constraints/*.sdc)
+	@signoff run signoff/csu.toml --only ir -D load=workload -j $(CHECK_THREADS) --out $(IR_RUN) \
+	  > $(IR_RUN).log 2>&1 || { rm -f $@; tail -1 $(IR_RUN).log; exit 1; }
+
+handoff-figures: views handoff-power $(IR_RUN)/report.json
+	@mkdir -p $(FIGURES_DIR)
+	@$(MAKE) --no-print-directory check-views > $(FIGURES_DIR)/views.log 2>&1 || { tail -5 $(FIGURES_DIR)/views.log; exit 1; }
+	@$(PYTHON_EXE) scripts/handoff_figures.py --lef $(HANDOFF_DIR)/csu.lef --layout $(FLOW_DIR)/final/csu.odb \
+	  --ports $(foreach corner,$(VIEW_CORNERS),$(corner)=$(FLOW_DIR)/views/ports_$(corner).txt) \
+	  --views-log $(FIGURES_DIR)/views.log --power $(HANDOFF_DIR)/csu_power.txt --ir $(IR_RUN)/report.json \
+	  --scan-log $(FLOW_DIR)/place/place.log --output $(HANDOFF_DIR)/figures.txt
 
 # Pictures of the placed and routed layouts
 $(FLOW_DIR)/pictures/inputs.sha: FORCE $(FLOW_DIR)/final/done
