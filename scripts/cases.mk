@@ -76,6 +76,15 @@ check-cases: $(CASE_DIR)/good.def
 	else \
 	  echo "FAIL case power_table: check_power failed for another reason (see $(CASE_DIR)/power_table.log)"; failed=1; \
 	fi; \
+	if $(PYTHON) scripts/check_power.py --limits signoff/csu.limits.toml --half-pct 100 --idle-pct 100 \
+	    $(foreach load,workload idle halfrate,$(load)=tests/cases/checks/power_$(load).json$(,)tests/cases/checks/power_instances.tsv) \
+	    --report $(CASE_DIR)/power_report.txt > $(CASE_DIR)/power_window.log 2>&1; then \
+	  echo "FAIL case power_window: the power report was written without activity windows"; failed=1; \
+	elif grep -q "no activity window" $(CASE_DIR)/power_window.log; then \
+	  echo "PASS case power_window: check_power fails with 'no activity window'"; \
+	else \
+	  echo "FAIL case power_window: check_power failed for another reason (see $(CASE_DIR)/power_window.log)"; failed=1; \
+	fi; \
 	rm -rf $(CASE_DIR)/views_good && mkdir -p $(CASE_DIR)/views_good && \
 	for name in csu.gds csu.v csu.def csu.spef csu_func.sdc csu_shift.sdc; do \
 	  echo "placeholder of the views case" > $(CASE_DIR)/views_good/$$name; done && \
