@@ -362,15 +362,16 @@ for corner, arcs, loads in (("ss", slow_arcs, slow_loads), ("ff", fast_arcs, fas
         if len(related) > 1:
             faults.append(f"{corner.upper()} view: {port} has arcs from {', '.join(related)}")
             continue
-        clock = related[0] if related else None
-        period, setup_uncertainty, hold_uncertainty = clock_of(clock or "*")
+        if not related:
+            if budget(port, direction, 0.0) is not None:
+                missing.append(f"{port} ({corner.upper()})")
+            continue
+        clock = related[0]
+        period, setup_uncertainty, hold_uncertainty = clock_of(clock)
         limit = budget(port, direction, period)
         if limit is None:
             continue
         (low, high), group = limit
-        if clock is None:
-            missing.append(f"{port} ({corner.upper()})")
-            continue
         if clock not in arrivals or clock not in slews:
             fail(f"the {corner} ports file has no arrival or slew of {clock}")
         arrival = arrivals[clock]
