@@ -49,7 +49,7 @@ try:
 except (OSError, subprocess.CalledProcessError):
     commit = "outside a git checkout"
 put("layout.sha256", digest.hexdigest()[:16], arguments.layout)
-put("layout.commit", commit, "git")
+put("figures.commit", commit, "git")
 
 # ----------------------------------------------------------------------------
 # Outline, pins and supply straps
@@ -159,7 +159,7 @@ items = [item for item in ir.get("items", []) if item.get("text")]
 if ir.get("status") != "pass" or not (ir.get("figures") or items):
     fail(f"{arguments.ir}: the IR check did not pass, or gives no figure")
 for key, value in sorted(ir.get("figures", {}).items()):
-    put(f"ir.{key}", value, arguments.ir)
+    put(f"ir.{key}", f"{value['value']:.4g}" if isinstance(value, dict) else value, arguments.ir)
 for item in items:
     put(f"ir.{item['name']}", item["text"], arguments.ir)
 

@@ -1,0 +1,294 @@
+.. ===========================================================================
+.. integration.rst  Integration data of the csu hard macro
+.. ===========================================================================
+
+=====================================
+Copperhead-CSU Integration Datasheet
+=====================================
+
+1. Design
+=========
+
+Copperhead-CSU is one flat ASAP7 hard macro with twelve 64x256 single-port
+and five 64x64 two-port SRAMs inside. It runs the core clock ``clk`` at
+680 ps and the register port on the asynchronous clock ``clk_reg`` at 10 ns.
+It has two timing modes: ``func``, and ``shift`` for scan shift with both
+clocks at 10 ns. The ports and their behaviour are given in the interface
+guide (``doc/interface.rst``), and the function in the specification
+(``doc/specification.rst``).
+
+The figures of this datasheet come from the layout of flow run 5, on which
+run 6 signed off. Figures marked (H) were written by ``make
+handoff-figures`` into ``build/handoff/figures.txt``, from a copy of that
+layout whose routed database has the sha256 ``1c8d80858ff4f393`` and whose
+power at the three loads equals that of run 6. Other figures name their
+run. The layout will be rebuilt with a changed clock tree and hold repair,
+so every (H) figure must then be taken again from a new ``figures.txt``.
+
+2. Outline and Pins
+===================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 356.4 x 179.28 um (63,895 um2) (H), with its
+long edge south. The outline is frozen with the RTL. The standard-cell rows
+and the SRAMs lie inside a core that keeps 1.08 um from every edge.
+
+2.2 Signal pins
+---------------
+
+Every signal pin lies on the south or the west edge, as the table below
+shows (H).
+
+=====  =====  ====  ==========================================================
+Edge   Layer  Pins  Contents
+=====  =====  ====  ==========================================================
+South  M5     836   triangle port at the south-west, record port at the
+                    south-east
+West   M4     113   clocks, resets, register port, scan ports, ``scan_en``,
+                    ``test_mode``
+=====  =====  ====  ==========================================================
+
+The order of the south-edge buses is that of the neighbouring channel of the
+geometry pipe, which routes both of them. It is given west to east in
+section 8 of the interface guide, together with the south-to-north order of
+the west-edge pins. The pin script ``flow/pin_order.tcl`` holds the same
+lists.
+
+3. Power
+========
+
+3.1 Supply pins and straps
+--------------------------
+
+The block's supply pins are its M7 straps, which run north to south over the
+full core height. They are listed in the table below (H).
+
+=====  =====  ======  ========  =========
+Net    Layer  Straps  Width     Pitch
+=====  =====  ======  ========  =========
+VDD    M7     33      0.544 um  10.80 um
+VSS    M7     33      0.544 um  10.80 um
+=====  =====  ======  ========  =========
+
+Inside the block the grid has M1 and M2 rails on the rows, M5 straps at a
+pitch of 5.4 um, M6 straps at 5.4 um and the M7 straps above
+(``flow/pdn.tcl``). The SRAMs take their supply from M5 straps of their
+own. The drop of section 3.2 holds only with every M7 strap fed, so the
+top-level grid must connect to each of them from M8.
+
+3.2 IR drop
+-----------
+
+The static drop of the block at the workload's power, with every strap of
+M7 fed, is 2.04% (14.3 mV) on VDD and on VSS (run 6, with 1.2 mW added for
+each SRAM). The chip's budget is 3% of the supply on each rail, so the block
+takes 2.04 points of it and leaves 0.96 points, or 6.7 mV at 0.7 V, for the
+drop from the bumps to the M7 straps. The sign-off IR check, run again on
+the workload load for this datasheet, gave 2.04% (14.3 mV) on both rails
+(H), with the worst point at the triangle-buffer SRAM
+``u_tri_buffer.g_bank[1]`` near the south-west corner.
+
+4. Routing and Keep-out
+=======================
+
+The block routes signals on M1 to M7 and ends its supply on M7. The
+abstract LEF (``csu.lef``) marks the block's own shapes on M1 to M7 as
+obstructions, with gaps between them, so the top level must put a routing
+blockage over the whole outline on M1 to M7 and route over the block on M8
+and M9 only. No top-level cell or fill may be placed within the outline.
+The south-edge pins are reached on M5 and the west-edge pins on M4 from
+outside the outline.
+
+5. Clocks
+=========
+
+5.1 Insertion delay
+-------------------
+
+The insertion delay of a clock is its mean arrival at the block's registers,
+counted from the clock pin, with the derates of the constraints and the
+extracted wires. SRAMs and clock gates are not counted. The port budgets
+count from this mean. The table below gives it at each corner (H), with the
+early and late arrival at the register nearest the mean, which sign-off
+uses as the reference of the port delays.
+
+===========  ======  ===============  =================
+Clock        Corner  Mean arrival ps  Reference ps
+===========  ======  ===============  =================
+``clk``      SS      405.07           376.02 to 434.12
+``clk``      TT      306.83           285.32 to 328.34
+``clk``      FF      251.16           234.44 to 267.88
+``clk_reg``  SS      206.33           191.61 to 221.05
+``clk_reg``  TT      150.70           139.87 to 161.51
+``clk_reg``  FF      119.67           111.20 to 128.13
+===========  ======  ===============  =================
+
+The Liberty views also carry the spread of each tree, as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+``clk_reg``, for a tree builder that reads them.
+
+5.2 Balancing against the port budgets
+--------------------------------------
+
+Every port budget of the specification counts from the mean arrival L of
+the port's clock at the block's registers. When the top-level tree brings
+``clk`` to the block's pin at time C, the block's registers see it at
+C + L, and an input with a budget D must reach its pin no later than
+C + L + D. The top-level registers that drive the block's inputs or take
+its outputs must therefore be clocked at C + L, that is, L after the
+block's clock pin. The block's clock pin is an early tap of the top-level
+tree by the insertion delay of the corner.
+
+A top-level register clocked s later than C + L moves the port's data by s.
+A late register (s > 0) costs input setup and output hold, and an early one
+(s < 0) costs input hold and output setup. The Liberty arcs of the views
+leave the margins below, in ps, against the budgets at each corner (H).
+The clock uncertainty of the constraints is taken off them. The setup and
+hold arcs of the views carry the block's derates, and the clock-to-output
+arcs do not, so the 5% cell derate that a timer puts on a delay arc is put
+on those. The margins bound s for each port group.
+
+==========  ======  ===========  ==========  ============  ===========
+Ports       Corner  Input setup  Input hold  Output setup  Output hold
+==========  ======  ===========  ==========  ============  ===========
+``tri_*``   SS      +84.2        +83.3       +77.5         +131.7
+``tri_*``   FF      +224.6       +39.1       +230.5        +56.4
+``rec_*``   SS      +41.5        +88.7       +63.3         +90.6
+``rec_*``   FF      +173.7       +50.1       +212.3        +36.4
+``reg_*``   SS      +4803.8      +66.3       +4612.1       +90.1
+``reg_*``   FF      +4892.3      +26.7       +4807.4       +39.8
+``scan_*``  SS      +71.9        +91.1       +58.1         +92.8
+``scan_*``  FF      +202.5       +37.6       +177.1        +38.7
+==========  ======  ===========  ==========  ============  ===========
+
+The budgets are 270 ps on ``tri_*``, 300 ps on ``rec_*``, 5 ns on
+``reg_*`` and 340 ps (``clk``) or 5 ns (``clk_reg``) on the scan ports
+in ``func``, with 0 ps as their minimum. Because L changes from corner to
+corner, a top-level tree of other depth tracks it only in part, and the
+difference at each corner must fit within these margins. ``make
+check-views`` repeats the comparison on every new view.
+
+These margins count from the mean arrival, as the budgets do. Sign-off
+counts the port delays from the reference register of section 5.1, with its
+late arrival for setup and its early one for hold, so its port slacks are
+smaller by up to 29 ps at SS and 17 ps at FF.
+
+5.3 Register clock
+------------------
+
+``clk_reg`` is asynchronous to ``clk``. Configuration and counters cross
+between the two domains by four-phase handshakes with two-stage
+synchronisers, and the constraints bound the crossing paths to 680 ps
+without a timed edge, so ``clk_reg`` needs no balance against ``clk`` at
+the top level. Its own port budgets (5 ns of its 10 ns period) count from
+its insertion delay in section 5.1, in the same way as those of ``clk``.
+
+6. Resets
+=========
+
+Both resets are active low and asynchronous at the pins. Each enters a
+two-stage synchroniser of its own domain, which asserts and releases the
+domain's reset on that domain's clock edges, so the clock must run while the
+reset is held. The rules are listed below.
+
+* ``rst_n`` and ``rst_reg_n`` must each be held low for at least 30 ns
+  (three ``clk_reg`` periods).
+* Either reset may be applied alone or with the other, in any order and at
+  any time. A handshake in flight returns to idle on both sides.
+* After ``rst_n`` the core asks the register domain for its configuration,
+  and ``tri_ready`` stays low until that configuration has been applied.
+* The wire from each reset pin to its first synchroniser stage is bounded to
+  680 ps, and the reset pins have no port budget.
+* ``test_mode`` high holds both synchronised resets released.
+
+7. Scan
+=======
+
+Every flop is a scan flop on one of 16 chains, stitched by location after
+placement (H). Chains 0 to 14 are clocked by ``clk`` and chain 15 by
+``clk_reg``.
+
+=========  ===========  ===================
+Chains     Clock        Flops in each chain
+=========  ===========  ===================
+0 to 13    ``clk``      2,470
+14         ``clk``      2,462
+15         ``clk_reg``  358
+=========  ===========  ===================
+
+The chains hold 37,400 flops. In ``shift`` mode ``scan_en`` and
+``test_mode`` are high, every clock gate passes the clock, and both clocks
+run at 10 ns, so a full load of the longest chain takes 2,470 cycles, or
+24.7 us. Every port of ``shift`` mode has a budget of 5 ns, half of the
+period, counted from the mean arrival of its clock. ``scan_en`` and
+``test_mode`` are 0 in ``func`` mode. Run 6 shifted a pattern through all
+16 chains of the routed netlist in 4,972 cycles without a wrong bit.
+
+8. Power
+========
+
+Power is measured at TT on the routed design, with the activity of the
+testbench over a window of each load. The loads are full load (bench run
+``workload``, triangles offered every cycle), idle (bench run ``idle``,
+clocks running with no traffic) and half rate (bench run ``halfrate``, a
+triangle every other cycle, each reaching one face). The specification
+counts 1.2 mW for each SRAM that is active in a load, while the sign-off
+figure adds it for all 17 in every load. The table below gives both totals
+(H). Glitch power is left out, because the activity comes from a simulation
+without cell delays. Run 6 gave the same figures on the same layout.
+
+==========  =================  ============  ========  ========  ===========  ==========
+Load        Window ns          Active SRAMs  Cells mW  SRAMs mW  Sign-off mW  Counted mW
+==========  =================  ============  ========  ========  ===========  ==========
+Full        411.7 to 1,947.9   17 of 17      139.18    69.79     208.97       208.97
+Idle        793.1 to 2,832.9   0 of 17       6.39      22.59     28.99        8.59
+Half rate   213.9 to 756.5     7 of 17       81.10     50.40     131.50       119.50
+==========  =================  ============  ========  ========  ===========  ==========
+
+The idle cells take 4.6% of the full load's cell power (at most 15%), and
+the half-rate load 57.2% of the full load's counted total (at most 60%), or
+62.9% with the 1.2 mW counted for every SRAM (H). The report
+``csu_power.txt`` holds the same figures.
+
+9. SRAM Views
+=============
+
+The platform's SRAMs have typical-corner Liberty views only. Their delays at
+SS and FF are the typical ones with a derate of 10%, twice that of the cells
+around them, so every path into or out of an SRAM is an estimate at those
+corners, in the block and in its views. The SRAM power is the typical
+Liberty figure plus 1.2 mW a macro.
+
+10. Hand-off Files
+==================
+
+``make`` writes the hand-off files into ``build/handoff/``, and ``make
+handoff-figures`` adds ``figures.txt``. They are listed in the table below.
+They are build outputs and are not kept in the repository.
+
+====================  =============================================================
+File                  Contents
+====================  =============================================================
+``csu.gds``           layout with the cells and SRAMs merged
+``csu.lef``           abstract of the outline, pins and obstructions
+``csu.def``           routed layout
+``csu.v``             routed netlist
+``csu.spef``          extracted parasitics
+``csu_ss.lib``        timing view at SS (0.63 V, 100 C)
+``csu_ff.lib``        timing view at FF (0.77 V)
+``csu_func.sdc``      constraints of ``func``, with the clock arrivals as numbers
+``csu_shift.sdc``     constraints of ``shift``, with the clock arrivals as numbers
+``csu_power.txt``     power at the three loads
+``figures.txt``       the (H) figures of this datasheet (``make handoff-figures``)
+====================  =============================================================
+
+The two SDC files read no other file. Their port delays are the budgets
+with the clock arrival at the reference register written in, the late
+arrival at SS in every ``-max`` delay and the early arrival at FF in every
+``-min`` delay, so they time setup as sign-off does at SS and hold as at FF.
+Output paths are timed a few picoseconds tighter, because sign-off credits
+the clock path that an output shares with the reference register and a
+fixed delay cannot. At TT, or for setup at FF and hold at SS, the delays
+must be taken again from the arrivals in section 5.1.
