@@ -433,8 +433,19 @@ Head register to the lanes' first stages       no logic before the first registe
 Macro read to the emitter queues               registered at the face, then a two-stage 6:1 selection
 =============================================  ===========================================================
 
-Hold is checked at FF with 8 ps of uncertainty. Each macro input needs about
-one hold buffer at FF.
+Hold is checked at SS and FF with 8 ps of uncertainty, and the layout keeps
+5 ps more where it still estimates wires, which is the 99th percentile of
+how far the placement estimate reads hold above the extracted routed wires
+at FF (flow run 5). The SRAMs ask 50 ps of hold at every input and corner.
+A write or address register launches through ``SDFHx1`` in about 38 ps at
+FF, and an SRAM's clock gate adds about 19 ps behind its clock pin, so a
+gate clocked level with the registers leaves the macro inputs about 40 ps
+short of hold, which took half of all hold buffers in run 5. Each SRAM
+clock gate therefore takes its clock from a tap higher on its branch of the
+tree, which leads the register tree by at least 60 ps of early arrival at
+FF and by about 1.6 times as much at SS. The write and address paths give
+that time from more than 235 ps of setup slack at SS, and the read paths
+into the emitter gain it.
 
 9. Floorplan
 ============
@@ -490,7 +501,8 @@ own small tree for the register file. Clock gating has two levels: a gate
 for each unit or pipeline stage, enabled by that stage's valid or load
 signal, and a gate for each SRAM, enabled by its access. A macro's clock pin
 therefore sees an edge only in a cycle in which the macro is read or
-written. The registers of the triangle and record ports take their clock
+written. The SRAM clock gates are clocked ahead of the register tree, as
+derived in 8.3. The registers of the triangle and record ports take their clock
 from the ungated tree, close to the mean arrival.
 
 Each stage s of a setup lane holds three groups of registers behind gates of
