@@ -106,7 +106,7 @@ export CTS_WIRE_LAYER     = M5
 # register tree, so that its 50 ps input hold needs no buffers
 export SRAM_CLOCK_ADVANCE = 60
 export SRAM_CLOCK_TAP     = BUFx4_ASAP7_75t_L
-export SRAM_CLOCK_TAP_DELAY = 15
+export SRAM_CLOCK_TAP_DELAY = 25
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -115,6 +115,8 @@ export SRAM_CLOCK_TAP_DELAY = 15
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 export ROUTE_HOLD_MARGIN  = 0
+# Global routing mends no hold (0): the ECO stage repairs it on extracted wires
+export ROUTE_HOLD_REPAIR  = 0
 # The kit's delay cells, barred from synthesis with the other weak cells,
 # serve hold repair: one HB4 gives twice a BUFx2's delay for 1.4 times its area.
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
