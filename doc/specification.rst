@@ -442,8 +442,10 @@ FF, and an SRAM's clock gate adds about 19 ps behind its clock pin, so a
 gate clocked level with the registers leaves the macro inputs about 40 ps
 short of hold, which took half of all hold buffers in run 5. Each SRAM
 clock gate therefore takes its clock from a tap higher on its branch of the
-tree, which leads the register tree by at least 60 ps of early arrival at
-FF and by about 1.6 times as much at SS. The write and address paths give
+tree, chosen to lead the register tree by at least 60 ps of early arrival
+at FF and by about 1.6 times as much at SS. Where a branch ends too close
+to the gate for that lead (the plane caches of faces 1 and 2, 38 to 46 ps
+in flow run 7f), hold buffers at the macro inputs make up the rest. The write and address paths give
 that time from more than 235 ps of setup slack at SS, and the read paths
 into the emitter gain it.
 

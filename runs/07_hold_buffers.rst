@@ -78,6 +78,17 @@ scan-shift paths between gated branches are a class of about 800 buffers.
   estimate, and the uncertainty of 8 ps stays in every check.
 * Tree evening (``tools/tree.tcl``). The router's own tree repair, by skew,
   took the estimated skew of ``clk`` from 41.8 to 34.4 ps.
+* Hold left to the ECO stage (run 7f). Global routing repairs no hold
+  (``ROUTE_HOLD_REPAIR`` 0): its estimate of the routed clock and data
+  wires has not been correlated with extraction, and in run 7 it added
+  4,567 buffers of which the ECO stage, timing extracted wires, would have
+  needed only part. The ECO stage repairs hold to its 5 ps margin on
+  extracted wires.
+* SRAM tap delay estimate 25 ps (run 7f). The tap search climbs one more
+  level where the branch allows. The leads at FF became 60.8 to 83.5 ps for
+  the triangle buffer's gates and 38.3 to 74.3 ps for the plane caches'
+  (faces 1 and 2 stay at 38 to 46 ps, since their branches end one level
+  above the gate).
 
 3. Runs
 =======
@@ -95,12 +106,28 @@ Run     Change                                   Tree     Route   ECO     Cells 
 7c      7b, tree hold margin 5 ps                3,928    --      10,581  151,252  -0.3       +11.7
 7d      7c, global routing mends misses only     3,928    8,523   10,691  151,360  -0.4       +9.4
 7       7d, tree evened by skew                  4,073    8,640   10,657  151,028  +2.8       +10.3
+7e      7, tap correction pass after the tree    5,361    5,363   9,647   --       -5.5       +9.6
+7f      7, no hold repair at global routing,     4,292    4,292   8,670   149,822  +2.2       +6.8
+        tap delay estimate 25 ps
+7g      7f with the tap delay estimate of 15 ps  4,073    4,073   4,073   144,442  -4.6       +2.0
 ======  =======================================  =======  ======  ======  =======  =========  ==========
 
 Setup at the tree was -13.0 ps in run 5, -23.1 ps in 7a, -2.9 ps in 7b and
--6.8 ps in 7. Flow run 7 is the layout of commit 359adae (RTL frozen at
-33d04b5, with simulation-only changes since that leave the netlist byte
-for byte the same).
+-6.8 ps in 7 and 7g and -13.6 ps in 7f. Flow run 7 is the layout of commit
+359adae (RTL frozen at 33d04b5, with simulation-only changes since that
+leave the netlist byte for byte the same).
+
+Run 7e re-timed each SRAM tap after the tree and moved it where its lead
+fell short; the moves upset the tree's balance, setup missed by 5.5 ps at
+the ECO stage, and the pass was taken out again. In run 7g the routed
+block read -6.6 ps of setup and +2.0 ps of hold; the ECO stage's hold round
+(4,226 cells) cost setup and was undone, so the block missed setup by 4.6 ps
+and kept only 2 ps of hold margin. In run 7f the higher taps cost setup at
+the tree, which the tree's and global routing's setup repair won back
+(-0.4 ps at global routing), and the ECO stage met setup with +2.2 ps and
+lifted hold from +4.3 to +6.8 ps with 4,378 delay cells. Run 7f, the
+layout of commit 2ccce33, is the one that the whole sign-off run 8 rebuilt
+and signed (``runs/08_whole_signoff.rst``).
 
 ``make report-hold-buffers`` on run 7:
 
@@ -122,28 +149,82 @@ for byte the same).
 (The FF line counts 1,749 endpoints below the 5 ps margin, of which 817
 below 0.) No SRAM input misses hold without buffers any more.
 
+``make report-hold-buffers`` on run 7f (the ECO stage's database, both
+modes; the shift mode's table of buffers is the same):
+
+.. code-block:: text
+
+   hold buffers: 8670 matching 'hold*'
+     cell      BUFx2_ASAP7_75t_R                             5
+     cell      BUFx4_ASAP7_75t_R                            35
+     cell      HB1xp67_ASAP7_75t_R                        7667
+     cell      HB2xp67_ASAP7_75t_R                         622
+     cell      HB3xp67_ASAP7_75t_R                         165
+     cell      HB4xp67_ASAP7_75t_R                         176
+     endpoint  flop data                                  7335
+     endpoint  logic                                       297
+     endpoint  mixed (flop data, scan input)                90
+     endpoint  mixed (logic, scan input)                    12
+     endpoint  scan input                                  654
+     endpoint  sram fakeram7_64x256                        282
+     chain from flop output                               3251
+     chain from input port                                   3
+     chain from logic                                     2383
+     chain from sram output                                378
+   without hold buffers mode func corner ss: 401 endpoints below 5 ps, 367 below 0
+     flop data                                   387
+     scan input                                   14
+   without hold buffers mode func corner ff: 1765 endpoints below 5 ps, 836 below 0
+     flop data                                  1576
+     scan input                                  189
+   without hold buffers mode shift corner ss: 401 endpoints below 5 ps, 367 below 0
+   without hold buffers mode shift corner ff: 1753 endpoints below 5 ps, 835 below 0
+
+By endpoint, the hold buffers of run 5 and run 7f compare as follows
+(the "logic" endpoints of run 5 were nearly all the write-data and address
+muxes ahead of the SRAMs):
+
+==========================================  ======  ======
+Endpoint class                              Run 5   Run 7f
+==========================================  ======  ======
+SRAM inputs, directly or through the muxes  8,196   579
+Functional flop data                        8,522   7,335
+Scan inputs                                 814     654
+Mixed scan and functional                   --      102
+Other classes, not in the excerpt above     146     0
+Total                                       17,678  8,670
+==========================================  ======  ======
+
+The "SRAM" row of run 5 counts its 54 direct SRAM endpoints and the 8,142
+"logic" endpoints, and that of run 7f its 282 and 297. In run 5 the SRAM
+inputs decided the count at FF in both modes (2,612 of 3,473 endpoints
+below 0 without buffers); in run 7f no SRAM input misses hold without
+buffers, and the functional flop data inputs, mostly at FF, carry the rest.
+
 4. What is left
 ===============
 
-The aim of removing at least half of the hold buffers is not met: 10,657
-is 40% fewer than 17,678, and 6,659 fewer cells. The remaining buffers sit
-at flop data inputs, mostly HB1 cells one or two to a chain, and two thirds
-of them go in at global routing and in the ECO, on estimates and
-extractions of routed clock wires that read later capture clocks than the
-placement estimate. Of the endpoints that they protect, only about 1,750
-miss the 5 ps margin on placement estimates without them. Open causes,
-each with its fix not yet tried:
+The aim of removing at least half of the hold buffers is met by run 7f:
+8,670 is 51.0% fewer than 17,678, with 8,545 fewer cells, and setup and
+hold closed at the ECO stage with the margins of runs 5 to 7 (5 ps of hold
+on extracted wires on top of the 8 ps uncertainty). The remaining buffers
+sit at flop data inputs, mostly single HB1 cells, and half of them (4,378)
+go in at the ECO stage on extracted wires. Of the endpoints that they
+protect, 836 miss hold at FF and 367 at SS on placement estimates without
+them. Open causes, each with its fix not yet tried:
 
-* Port input registers (342 endpoints at SS). The ``tri_data`` and
+* Port input registers (the 367 endpoints at SS). The ``tri_data`` and
   ``reg_wdata`` registers sit on leaves later than the mean arrival that
   the port's 0 ps minimum delay refers to. A tap like the SRAMs', for the
-  port registers alone, would give them the lead.
+  port registers alone, would give them the lead, but the specification
+  keeps port registers within 30 ps of the mean arrival (section 8.2), so
+  the lead is bounded.
 * Lane stage registers across gated branches. With 5% derates on the clock
   paths, two stage gates whose branches part high in the tree differ by up
   to 50 ps at FF. Placing each pair of neighbouring stage gates under one
   driver would shorten the uncommon path.
-* Global routing's hold repair. Its hold estimate has not been correlated
-  with extraction as the placement estimate was.
+* SRAM leads of faces 1 and 2 (38 to 46 ps at FF). A tap higher than the
+  branch allows would need a branch of its own from the tree's upper level.
 
 5. Flow slack against sign-off
 ==============================
