@@ -10,3 +10,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 4,bb1fb75,signoff,-74.7,-1334.0,3.7,0,0,154695,25720.5
 5,a6cfde4,final,0.3,0.0,2.2,0,0,158367,26037.5
 6,ad48d1f,signoff,9.2,0.0,10.0,0,0,158367,26037.5
+7,359adae,eco,2.8,-,10.3,0,0,151028,-
+7f,2ccce33,final,2.2,0.0,0.8,0,0,149822,25048.2
