@@ -25,6 +25,9 @@ repair_routed_timing {*}$::env(ECO_OPTIONS) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args   [list -output_drc $eco_drc]
 
+# Named edits that the whole sign-off asked for, each with its reason
+source $::env(ECO_EDITS)
+
 check_antennas -report_file $stage_dir/antenna.rpt
 check_placement
 

@@ -39,6 +39,7 @@ export LAYOUT_TREE_TCL     ?= tools/tree.tcl
 # percent of the period is still taken on, and -more_rounds adds the tool's
 # rounds for near misses and hold.
 export ECO_SCRIPT          ?= tools/eco.tcl
+export ECO_EDITS           ?= tools/eco_edits.tcl
 export ECO_ROUNDS          ?= 4
 export ECO_SETUP_MARGIN    ?= 5
 export ECO_HOLD_MARGIN     ?= 5
