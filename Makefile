@@ -117,7 +117,7 @@ $(FLOW_DIR)/route/done: $(FLOW_DIR)/route/inputs.sha
 # Timing ECO on the routed database: repair on extracted wires, and routing
 # of the touched nets alone (the layout tool's own command, tools/eco.tcl)
 $(FLOW_DIR)/eco/inputs.sha: FORCE $(FLOW_DIR)/route/done
-	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) $(ECO_SCRIPT),$(ECO_SETTINGS))
+	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) $(ECO_SCRIPT) $(ECO_EDITS),$(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco/done: $(FLOW_DIR)/eco/inputs.sha
 	$(call timed,eco,STAGE=eco $(call run_layout,$(ECO_SCRIPT),$(FLOW_DIR)/eco/eco.log))
