@@ -11,47 +11,98 @@ clock and a 100 MHz register port.
 
 ![Routed layout](runs/csu_routed.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-`ad48d1f` rebuilt the layout and ended with `SIGNOFF PASS csu: 28 passed`
-and every own check passed (run 6, `runs/06_whole_signoff.rst`);
-`signoff/pending` lists nothing. A bench test added after run 6 catches one
-more mutant; of the six that survive, five change no port under any input
-and one changes only what the interface guide leaves free (run 6, section 5).
+**Status: release 1.0 candidate, whole sign-off run 9 in progress.** The
+RTL is frozen at commit `33d04b5`. The layout of commit `c0ee5bb` (flow run
+7f with the ECO stage's named edits) meets setup and hold in sign-off's own
+timing (`signoff run --only slack`, run 9a). The whole sign-off of the
+previous layout (run 8, commit `2ccce33`) failed one setup endpoint by
+2.6 ps and passed every other check; the edits answer that miss
+(`runs/08_whole_signoff.rst`).
 
 ## Targets and results
 
-The figures below come from the layout of flow run 5 (commit `52acaab`,
-rebuilt identically by run 6) and the whole sign-off run 6, which are
-recorded in `runs/`, with the run's figures in `runs/signoff.csv`. The RTL
-proposed for freeze is that of commit `33d04b5`; it has not changed since.
-The outline is frozen in `flow/outline.tcl` at 356.40 x 179.28 um
-(63,895 um2).
+The figures below name their run; the runs are recorded in `runs/`
+(`runs/runs.csv`, and `runs/signoff.csv` for the last recorded whole
+sign-off). Run 8 is the whole sign-off of commit `2ccce33` on the layout of
+flow run 7f; run 9a is sign-off's slack check alone on the layout of
+commit `c0ee5bb`, which differs from 7f only by the ECO edits (seven cells
+resized). The outline is frozen in `flow/outline.tcl` at
+356.40 x 179.28 um (63,895 um2), inside the locked goal of 63,890 to
+63,900 um2.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 680 ps, WNS >= 0 | +9.2 ps at SS (TT +96.3, FF +113.4) | run 6 |
-| Hold at SS and FF | WNS >= 0 | +10.0 ps at FF, both modes | run 6 |
-| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 6 |
-| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 6 |
-| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 158,367 placed | run 6 |
-| Outline | 2:1, 63% at start | 63.5% at synthesis, 70.0% placed, 73.4% routed | `make check-utilisation`, run 6 |
-| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 6 |
-| SLVT share | at most 25% of cells | 0% (RVT 68.7%, LVT 31.3%) | `make check-vt`, run 6 |
-| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 6 |
-| Coverage | 90% lines and branches | 100% and 100% | run 6 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 15 of 20; 16 of 20 with the added `flush_idle` test | run 6; bench and mutants after it |
-| Clocks | bounded skew, port registers | skew 36 ps, latency 409 ps at SS, port registers within 10.8 ps | run 6 |
-| Scan | 16 chains, every flop | 16 chains shift through, `clk_reg` on chain 15 | `make check-scan-shift`, run 6 |
-| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 6 |
-| Equivalence | routed netlist equals RTL | proved | `make check-equiv`, flow run 5 |
-| Power at TT, workload | measured | 209.0 mW (SRAMs 69.8 mW) | run 6 |
-| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.6%; half rate 57.2% (62.9% with 1.2 mW for every SRAM) | `make check-power`, run 6 |
-| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 6 |
+| Core clock at SS, setup | 680 ps, WNS >= 0 | +4.5 ps at SS (TT +105.7, FF +121.3) | run 9a |
+| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +9.9 ps at FF and +16.1 ps at SS, both modes | run 9a |
+| Shift mode setup | 10 ns, WNS >= 0 | +515 ps at SS | run 9a |
+| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 8 |
+| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 8 |
+| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 149,822 routed | run 8 |
+| Hold buffers | at least half of run 5's 17,678 gone | 8,670 (51.0% fewer) | flow run 7f, `runs/07_hold_buffers.rst` |
+| Outline | 2:1, 63% at start, die area 63,890 to 63,900 um2 | 63,895.4 um2; 63.5% at synthesis, 70.0% placed, 71.9% routed | `make check-utilisation`, run 8 |
+| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 8 |
+| SLVT share | at most 25% of cells | 0% (RVT 67.9%, LVT 32.1%) | `make check-vt`, run 8 |
+| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 8 |
+| Coverage | 90% lines and branches | 100% and 100% | run 8 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | run 8 |
+| Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles, `clk_reg` on chain 15 | `make check-scan-shift`, run 8 |
+| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 8 |
+| Reset from random state | every bench run, named seeds | 11 runs under 8 seeds pass | `make check-random-start`, CI |
+| Equivalence | routed netlist equals RTL | proved | `make check-equiv` on the layout of `c0ee5bb` |
+| Power at TT, workload | measured | 205.1 mW (SRAMs 69.8 mW) | run 8 |
+| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.8%; half rate 57.3% | `make check-power`, run 8 |
+| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 8 |
 
-The half-rate ratio counts the specification's 1.2 mW for each SRAM that
-is active in the load (7 of 17); the sign-off power figure adds it to every
-SRAM in every load. The design has one level, so no flat timing across
-levels is needed.
+## Margins
+
+* Setup at SS: +4.5 ps in `func` (run 9a), on a lane slope register; the
+  flow's own final figure on the same layout is +2.7 ps.
+* Hold at FF: +9.9 ps in `func` and in `shift` (run 9a), on top of the 8 ps
+  hold uncertainty of the constraints; at SS +16.1 ps in both modes.
+* Half-rate power ratio (run 8): 57.3% of the full load with the
+  specification's 1.2 mW counted for each SRAM active in the load (7 of
+  17), 59.1% with no 1.2 mW for any SRAM, and 63.2% with 1.2 mW for every
+  SRAM, as the sign-off power figure counts it. The limit of 60% holds for
+  the first two and not for the third.
+* Static IR drop (run 8): 2.04% of the supply (14.3 mV) on VSS and 2.04% on
+  VDD, at the triangle-buffer SRAM `u_tri_buffer.g_bank[1]`, with 1.2 mW
+  for each SRAM, against 3%.
+
+## Closed and open
+
+Closed: the RTL freeze and the locked outline goal; the hold-buffer
+classification and the fixes that took half of them out
+(`runs/07_hold_buffers.rst`); the counter-refresh rule and its bench check
+(mutant 97 caught); reset tests from random initial state in CI; the
+flow-to-sign-off slack correlation (`runs/07_hold_buffers.rst`, section 5);
+the hand-off set with its power report, stand-alone SDCs of both modes and
+the view check; the integration datasheet (`doc/integration.rst`).
+
+Open:
+
+* The whole sign-off of the edited layout (run 9) has not ended yet.
+* Mutants 102 and 109 survive in sign-off. The lane's clock-enable rule is
+  asserted in `rtl/csu_lane.sv` and the assertion fails on both mutants in
+  RTL simulation, but sign-off simulates netlists written without
+  assertions, where the mutants change only the clocking of the stage-27
+  and stage-28 carry registers and no port. Mutants 17, 27 and 91 are equal
+  to the design (`runs/06_whole_signoff.rst`, section 5).
+* Known weaknesses of the bench: removing the resets of `ctrl_flush` and
+  `count_copy` in `csu_regs.sv` is caught by no test; the bench's own bit
+  and integer variables are not randomised by the random-start runs; the
+  behavioural stand-in `tests/bench/csu_stub.sv` fails bench runs `regs`,
+  `oneface` and `mixed_guard`, so those runs are not shown to pass on a
+  model other than the RTL; the lane assertion and the counter check were
+  seen failing only on scratch copies of the RTL.
+* Hand-off views: the stand-alone SDCs are exact only for setup at SS and
+  hold at FF; the views' clock-to-output arcs carry no derate (the view
+  check applies 0.95 and 1.05); the view writer drops exceptions given with
+  `-to` alone.
+* The SRAM views are typical only, so paths into and out of the macros are
+  estimates at SS and FF, and the SRAM power is the Liberty figure plus
+  1.2 mW.
+* `make` runs the three power runs (about 19 minutes) after every layout
+  change, and fails when a power ratio fails.
 
 ## Documents
 
@@ -93,5 +144,5 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
 clean clone of commit `57a7f28`, with an empty home folder, it took 38
 minutes and closed with 7 passed, 0 failed, the routed netlist proved equal
-to the RTL in 44 s and 24 own-check cases passed. The later commits change
-only records and documents.
+to the RTL in 44 s and 24 own-check cases passed. CI has since gained the
+random-start step; it has not been run on a clean clone of a later commit.
