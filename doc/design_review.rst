@@ -122,8 +122,9 @@ finding. Bench runs are named by their plusargs (``+test=NAME``).
    * - R15
      - Hold buffers at the macro inputs were not budgeted.
      - Minor
-     - Counted in the as-placed estimate.
-     - Post-route cell count.
+     - Counted in the as-placed estimate. Each SRAM clock gate takes its
+       clock from a tap that leads the register tree (specification 8.3).
+     - Post-route cell count; ``make report-hold-buffers``.
    * - R16
      - The cell-area estimate was low.
      - Minor
@@ -182,10 +183,13 @@ as first written, and each was fixed in the specification before the RTL.
 3. Results on the routed design
 ===============================
 
-Every finding was run again on the routed layout of flow run 5, in the whole
-sign-off run 6 (``make signoff`` from a clean checkout, ``runs/``). The
-bench runs passed on the RTL (bench, 15 of 15 items) and on the synthesised
-and routed netlists (gatesim, 22 of 22 items). The result of each finding's
+Every finding was run again on the routed layout of flow run 7f, in the
+whole sign-off run 8 (``make signoff`` from a clean checkout of commit
+``2ccce33``, ``runs/08_whole_signoff.rst``), and the timing rows on the
+layout of commit ``c0ee5bb``, which differs from 7f by seven resized cells,
+in sign-off's slack check alone (run 9a). The bench runs passed on the RTL
+(bench, 15 of 15 items) and on the synthesised and routed netlists
+(gatesim, 22 of 22 items). The result of each finding's
 test or run is given in the table below.
 
 .. list-table::
@@ -204,7 +208,8 @@ test or run is given in the table below.
        ``NUM_LANES`` = 1.
    * - R3
      - Routed timing at SS with scan flops and clock gates; Vt mix
-     - Setup slack +9.2 ps at SS, hold +10.0 ps at FF; SLVT 0% of cells.
+     - Setup slack +4.5 ps at SS, hold +9.9 ps at FF (run 9a); SLVT 0% of
+       cells (run 8).
    * - R4
      - Bench runs ``workload`` and ``oneface``
      - Record port busy in 97.35% of cycles (at least 95%); one face at
@@ -224,7 +229,7 @@ test or run is given in the table below.
    * - R9
      - Power check at the three loads
      - 7 of 17 SRAMs active at half rate and none when idle; half rate
-       57.2% of full load, idle cells 4.6%.
+       57.3% of full load, idle cells 4.8%.
    * - R10
      - Placement, congestion and routing
      - No global-route overflow against the real track capacity, no router
@@ -234,7 +239,7 @@ test or run is given in the table below.
      - Passed, a triangle a cycle through the four reciprocal units.
    * - R12
      - Size check
-     - 121,242 synthesised and 158,367 placed cells, under the 170,000 of
+     - 121,242 synthesised and 149,822 routed cells, under the 170,000 of
        the limits.
    * - R13
      - Bench run ``resets``; four-state reset check
@@ -242,14 +247,16 @@ test or run is given in the table below.
        known after reset.
    * - R14
      - Clocks check of the whole run
-     - 16 of 16 items passed; port registers within 10.8 ps.
+     - 16 of 16 items passed; port registers within 10.1 ps.
    * - R15
      - Post-route cell count
-     - 158,367 cells after 12,265 hold buffers behind the tree and 2,221 at
-       global routing; under the limit.
+     - 149,822 cells with 8,670 hold buffers (4,292 behind the tree and
+       4,378 in the ECO stage, none at global routing), against 17,678 in
+       flow run 5; no SRAM input misses hold without them
+       (``make report-hold-buffers``, ``runs/07_hold_buffers.rst``).
    * - R16
      - Synthesis area and the utilisation script
-     - 63.5% of the outline at synthesis, 70.0% placed, 73.4% routed.
+     - 63.5% of the outline at synthesis, 70.0% placed, 71.9% routed.
    * - S1 to S4
      - Bench runs ``flush_idle``, ``stalls``, ``regs``, ``reconfig``,
        ``workload``
