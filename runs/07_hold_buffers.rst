@@ -127,7 +127,9 @@ the tree, which the tree's and global routing's setup repair won back
 (-0.4 ps at global routing), and the ECO stage met setup with +2.2 ps and
 lifted hold from +4.3 to +6.8 ps with 4,378 delay cells. Run 7f, the
 layout of commit 2ccce33, is the one that the whole sign-off run 8 rebuilt
-and signed (``runs/08_whole_signoff.rst``).
+and checked; seven cells resized by the ECO stage's named edits make the
+layout of commit c0ee5bb, with the same hold buffers
+(``runs/08_whole_signoff.rst``).
 
 ``make report-hold-buffers`` on run 7:
 
