@@ -11,62 +11,59 @@ clock and a 100 MHz register port.
 
 ![Routed layout](runs/csu_routed.png)
 
-**Status: release 1.0 candidate, whole sign-off run 9 in progress.** The
-RTL is frozen at commit `33d04b5`. The layout of commit `c0ee5bb` (flow run
-7f with the ECO stage's named edits) meets setup and hold in sign-off's own
-timing (`signoff run --only slack`, run 9a). The whole sign-off of the
-previous layout (run 8, commit `2ccce33`) failed one setup endpoint by
-2.6 ps and passed every other check; the edits answer that miss
-(`runs/08_whole_signoff.rst`).
+**Status: release 1.0, signed off.** `make signoff SIGNOFF_RECORD=1` from a
+clean checkout of commit `c0ee5bb`, with the locked limits found, ended
+with `SIGNOFF PASS csu: 28 passed` and every own check passed (run 9,
+`runs/08_whole_signoff.rst`); `signoff/pending` lists nothing. The RTL is
+frozen at commit `33d04b5`. The open items are listed below.
 
 ## Targets and results
 
-The figures below name their run; the runs are recorded in `runs/`
-(`runs/runs.csv`, and `runs/signoff.csv` for the last recorded whole
-sign-off). Run 8 is the whole sign-off of commit `2ccce33` on the layout of
-flow run 7f; run 9a is sign-off's slack check alone on the layout of
-commit `c0ee5bb`, which differs from 7f only by the ECO edits (seven cells
-resized). The outline is frozen in `flow/outline.tcl` at
-356.40 x 179.28 um (63,895 um2), inside the locked goal of 63,890 to
-63,900 um2.
+The figures below come from the whole sign-off run 9 of commit `c0ee5bb`
+and its own checks, unless another run is named; the runs are recorded in
+`runs/` (`runs/runs.csv`, and `runs/signoff.csv` for run 9). The outline
+is frozen in `flow/outline.tcl` at 356.40 x 179.28 um (63,895 um2), inside
+the locked goal of 63,890 to 63,900 um2.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 680 ps, WNS >= 0 | +4.5 ps at SS (TT +105.7, FF +121.3) | run 9a |
-| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +9.9 ps at FF and +16.1 ps at SS, both modes | run 9a |
-| Shift mode setup | 10 ns, WNS >= 0 | +515 ps at SS | run 9a |
-| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 8 |
-| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 8 |
-| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 149,822 routed | run 8 |
-| Hold buffers | at least half of run 5's 17,678 gone | 8,670 (51.0% fewer) | flow run 7f, `runs/07_hold_buffers.rst` |
-| Outline | 2:1, 63% at start, die area 63,890 to 63,900 um2 | 63,895.4 um2; 63.5% at synthesis, 70.0% placed, 71.9% routed | `make check-utilisation`, run 8 |
-| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 8 |
-| SLVT share | at most 25% of cells | 0% (RVT 67.9%, LVT 32.1%) | `make check-vt`, run 8 |
-| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 8 |
-| Coverage | 90% lines and branches | 100% and 100% | run 8 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | run 8 |
-| Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles, `clk_reg` on chain 15 | `make check-scan-shift`, run 8 |
-| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 8 |
+| Core clock at SS, setup | 680 ps, WNS >= 0 | +4.5 ps at SS (TT +105.7, FF +121.3) | run 9 |
+| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +9.9 ps at FF and +16.1 ps at SS, both modes | run 9 |
+| Shift mode setup | 10 ns, WNS >= 0 | +515 ps at SS | run 9 |
+| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 9 |
+| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 9 |
+| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 149,822 routed | run 9 |
+| Hold buffers | at least half of run 5's 17,678 gone | 8,670 (51.0% fewer) | flow run 7f and run 9, `runs/07_hold_buffers.rst` |
+| Outline | 2:1, 63% at start, die area 63,890 to 63,900 um2 | 63,895.4 um2; 63.5% at synthesis, 70.0% placed, 71.9% routed | `make check-utilisation`, run 9 |
+| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 9 |
+| SLVT share | at most 25% of cells | 0% (RVT 67.9%, LVT 32.1%) | `make check-vt`, run 9 |
+| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 9 |
+| Coverage | 90% lines and branches | 100% and 100% | run 9 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | run 9 |
+| Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles, `clk_reg` on chain 15 | `make check-scan-shift`, run 9 |
+| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 9 |
 | Reset from random state | every bench run, named seeds | 11 runs under 8 seeds pass | `make check-random-start`, CI |
 | Equivalence | routed netlist equals RTL | proved | `make check-equiv` on the layout of `c0ee5bb` |
-| Power at TT, workload | measured | 205.1 mW (SRAMs 69.8 mW) | run 8 |
-| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.8%; half rate 57.3% | `make check-power`, run 8 |
-| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 8 |
+| Power at TT, workload | measured | 205.1 mW (SRAMs 69.8 mW) | run 9 |
+| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.9%; half rate 57.3% | `make check-power`, run 9 |
+| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 9 |
 
 ## Margins
 
-* Setup at SS: +4.5 ps in `func` (run 9a), on a lane slope register; the
-  flow's own final figure on the same layout is +2.7 ps.
-* Hold at FF: +9.9 ps in `func` and in `shift` (run 9a), on top of the 8 ps
-  hold uncertainty of the constraints; at SS +16.1 ps in both modes.
-* Half-rate power ratio (run 8): 57.3% of the full load with the
-  specification's 1.2 mW counted for each SRAM active in the load (7 of
-  17), 59.1% with no 1.2 mW for any SRAM, and 63.2% with 1.2 mW for every
-  SRAM, as the sign-off power figure counts it. The limit of 60% holds for
-  the first two and not for the third.
-* Static IR drop (run 8): 2.04% of the supply (14.3 mV) on VSS and 2.04% on
-  VDD, at the triangle-buffer SRAM `u_tri_buffer.g_bank[1]`, with 1.2 mW
-  for each SRAM, against 3%.
+All from run 9.
+
+* Setup at SS: +4.5 ps in `func`, on a lane slope register (TT +105.7 ps,
+  FF +121.3 ps); the flow's own final figure on the same layout is +2.7 ps.
+* Hold at FF: +9.9 ps in `func` and in `shift`, on top of the 8 ps hold
+  uncertainty of the constraints; at SS +16.1 ps in both modes.
+* Half-rate power ratio: 57.3% of the full load with the specification's
+  1.2 mW counted for each SRAM active in the load (7 of 17), 59.1% with no
+  1.2 mW for any SRAM, and 63.2% with 1.2 mW for every SRAM, as the
+  sign-off power figure counts it. The limit of 60% holds for the first two
+  and not for the third.
+* Static IR drop: 2.04% of the supply (14.3 mV) on VSS and 2.04% on VDD,
+  at the triangle-buffer SRAM `u_tri_buffer.g_bank[1]`, with 1.2 mW for
+  each SRAM, against 3%.
 
 ## Closed and open
 
@@ -80,7 +77,6 @@ the view check; the integration datasheet (`doc/integration.rst`).
 
 Open:
 
-* The whole sign-off of the edited layout (run 9) has not ended yet.
 * Mutants 102 and 109 survive in sign-off. The lane's clock-enable rule is
   asserted in `rtl/csu_lane.sv` and the assertion fails on both mutants in
   RTL simulation, but sign-off simulates netlists written without
@@ -103,6 +99,25 @@ Open:
   1.2 mW.
 * `make` runs the three power runs (about 19 minutes) after every layout
   change, and fails when a power ratio fails.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its design and flow
+files are those of commit `c0ee5bb`, from a clean checkout of which the
+whole sign-off run 9 passed; the commits after `c0ee5bb` change only
+records and documents.
+
+* Contents: the frozen RTL (`rtl/`), the constraints of `func` and `shift`,
+  the flow that rebuilds the layout from them (`make`), the testbench and
+  the own checks.
+* Hand-off set, written by `make` into `build/handoff/` and not kept in the
+  repository: `csu.gds`, `csu.lef`, `csu.def`, `csu.v`, `csu.spef`,
+  `csu_ss.lib`, `csu_ff.lib`, `csu_func.sdc`, `csu_shift.sdc`,
+  `csu_power.txt`, and `figures.txt` from `make handoff-figures`
+  (`doc/integration.rst`, section 10).
+* Sign-off: run 9, `SIGNOFF PASS csu: 28 passed`, figures in
+  `runs/signoff.csv`.
+* Open: the items under "Open" above.
 
 ## Documents
 
@@ -142,7 +157,7 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 | `tests/bench/run.sh` | the testbench runs in Verilator |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
-clean clone of commit `57a7f28`, with an empty home folder, it took 38
-minutes and closed with 7 passed, 0 failed, the routed netlist proved equal
-to the RTL in 44 s and 24 own-check cases passed. CI has since gained the
-random-start step; it has not been run on a clean clone of a later commit.
+clean clone of commit `6c1a83f` (the design files of `c0ee5bb`), with an
+empty home folder, it took 36 minutes and closed with 8 passed, 0 failed,
+the random-start step among them. The later commits change only records
+and documents.
