@@ -17,13 +17,14 @@ clocks at 10 ns. The ports and their behaviour are given in the interface
 guide (``doc/interface.rst``), and the function in the specification
 (``doc/specification.rst``).
 
-The figures of this datasheet come from the layout of flow run 5, on which
-run 6 signed off. Figures marked (H) were written by ``make
-handoff-figures`` into ``build/handoff/figures.txt``, from a copy of that
-layout whose routed database has the sha256 ``1c8d80858ff4f393`` and whose
-power at the three loads equals that of run 6. Other figures name their
-run. The layout will be rebuilt with a changed clock tree and hold repair,
-so every (H) figure must then be taken again from a new ``figures.txt``.
+The figures of this datasheet come from the layout of commit ``c0ee5bb``,
+on which the whole sign-off run 9 passed. Figures marked (H) were written by
+``make handoff-figures`` into ``build/handoff/figures.txt``, from a build of
+commit ``6c1a83f`` (the design files of ``c0ee5bb``) whose final DEF is the
+same, byte for byte, as that of run 9 (the routed database's sha256 begins
+``af99e93fca972b82``), and whose power at the three loads equals that of
+run 9. Other figures name their run. Every (H) figure must be taken again
+from a new ``figures.txt`` after any change of the layout.
 
 2. Outline and Pins
 ===================
@@ -82,7 +83,7 @@ top-level grid must connect to each of them from M8.
 -----------
 
 The static drop of the block at the workload's power, with every strap of
-M7 fed, is 2.04% (14.3 mV) on VDD and on VSS (run 6, with 1.2 mW added for
+M7 fed, is 2.04% (14.3 mV) on VDD and on VSS (run 9, with 1.2 mW added for
 each SRAM). The chip's budget is 3% of the supply on each rail, so the block
 takes 2.04 points of it and leaves 0.96 points, or 6.7 mV at 0.7 V, for the
 drop from the bumps to the M7 straps. The sign-off IR check, run again on
@@ -117,12 +118,12 @@ uses as the reference of the port delays.
 ===========  ======  ===============  =================
 Clock        Corner  Mean arrival ps  Reference ps
 ===========  ======  ===============  =================
-``clk``      SS      405.07           376.02 to 434.12
-``clk``      TT      306.83           285.32 to 328.34
-``clk``      FF      251.16           234.44 to 267.88
-``clk_reg``  SS      206.33           191.61 to 221.05
-``clk_reg``  TT      150.70           139.87 to 161.51
-``clk_reg``  FF      119.67           111.20 to 128.13
+``clk``      SS      412.65           382.91 to 442.38
+``clk``      TT      311.31           289.52 to 333.10
+``clk``      FF      253.86           236.57 to 271.15
+``clk_reg``  SS      205.90           191.29 to 220.51
+``clk_reg``  TT      150.33           139.34 to 160.85
+``clk_reg``  FF      119.32           110.89 to 127.75
 ===========  ======  ===============  =================
 
 The Liberty views also carry the spread of each tree, as the
@@ -153,14 +154,14 @@ on those. The margins bound s for each port group.
 ==========  ======  ===========  ==========  ============  ===========
 Ports       Corner  Input setup  Input hold  Output setup  Output hold
 ==========  ======  ===========  ==========  ============  ===========
-``tri_*``   SS      +84.2        +83.3       +77.5         +131.7
-``tri_*``   FF      +224.6       +39.1       +230.5        +56.4
-``rec_*``   SS      +41.5        +88.7       +63.3         +90.6
-``rec_*``   FF      +173.7       +50.1       +212.3        +36.4
-``reg_*``   SS      +4803.8      +66.3       +4612.1       +90.1
-``reg_*``   FF      +4892.3      +26.7       +4807.4       +39.8
-``scan_*``  SS      +71.9        +91.1       +58.1         +92.8
-``scan_*``  FF      +202.5       +37.6       +177.1        +38.7
+``tri_*``   SS      +36.6        +82.7       +104.9        +138.5
+``tri_*``   FF      +203.9       +38.0       +242.0        +61.6
+``rec_*``   SS      +46.3        +82.3       +56.2         +94.7
+``rec_*``   FF      +173.0       +47.4       +207.6        +38.6
+``reg_*``   SS      +4756.3      +62.6       +4597.0       +107.7
+``reg_*``   FF      +4879.3      +23.8       +4800.7       +47.5
+``scan_*``  SS      +49.0        +59.4       +57.0         +109.7
+``scan_*``  FF      +190.9       +29.1       +176.7        +45.9
 ==========  ======  ===========  ==========  ============  ===========
 
 The budgets are 270 ps on ``tri_*``, 300 ps on ``rec_*``, 5 ns on
@@ -173,7 +174,7 @@ check-views`` repeats the comparison on every new view.
 These margins count from the mean arrival, as the budgets do. Sign-off
 counts the port delays from the reference register of section 5.1, with its
 late arrival for setup and its early one for hold, so its port slacks are
-smaller by up to 29 ps at SS and 17 ps at FF.
+smaller by up to 30 ps at SS and 17 ps at FF.
 
 5.3 Register clock
 ------------------
@@ -223,7 +224,7 @@ The chains hold 37,400 flops. In ``shift`` mode ``scan_en`` and
 run at 10 ns, so a full load of the longest chain takes 2,470 cycles, or
 24.7 us. Every port of ``shift`` mode has a budget of 5 ns, half of the
 period, counted from the mean arrival of its clock. ``scan_en`` and
-``test_mode`` are 0 in ``func`` mode. Run 6 shifted a pattern through all
+``test_mode`` are 0 in ``func`` mode. Run 9 shifted a pattern through all
 16 chains of the routed netlist in 4,972 cycles without a wrong bit.
 
 8. Power
@@ -237,19 +238,19 @@ triangle every other cycle, each reaching one face). The specification
 counts 1.2 mW for each SRAM that is active in a load, while the sign-off
 figure adds it for all 17 in every load. The table below gives both totals
 (H). Glitch power is left out, because the activity comes from a simulation
-without cell delays. Run 6 gave the same figures on the same layout.
+without cell delays. Run 9 gave the same figures on the same layout.
 
 ==========  =================  ============  ========  ========  ===========  ==========
 Load        Window ns          Active SRAMs  Cells mW  SRAMs mW  Sign-off mW  Counted mW
 ==========  =================  ============  ========  ========  ===========  ==========
-Full        411.7 to 1,947.9   17 of 17      139.18    69.79     208.97       208.97
-Idle        793.1 to 2,832.9   0 of 17       6.39      22.59     28.99        8.59
-Half rate   213.9 to 756.5     7 of 17       81.10     50.40     131.50       119.50
+Full        411.7 to 1,947.9   17 of 17      135.28    69.81     205.09       205.09
+Idle        793.1 to 2,832.9   0 of 17       6.58      22.59     29.17        8.77
+Half rate   213.9 to 756.5     7 of 17       79.18     50.41     129.60       117.60
 ==========  =================  ============  ========  ========  ===========  ==========
 
-The idle cells take 4.6% of the full load's cell power (at most 15%), and
-the half-rate load 57.2% of the full load's counted total (at most 60%), or
-62.9% with the 1.2 mW counted for every SRAM (H). The report
+The idle cells take 4.9% of the full load's cell power (at most 15%), and
+the half-rate load 57.3% of the full load's counted total (at most 60%), or
+63.2% with the 1.2 mW counted for every SRAM (H). The report
 ``csu_power.txt`` holds the same figures.
 
 9. SRAM Views
