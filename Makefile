@@ -147,9 +147,9 @@ $(FLOW_DIR)/views/inputs.sha: FORCE $(FLOW_DIR)/final/done
 # The thread count is the stage's own, so that it reaches no other stamp.
 $(FLOW_DIR)/views/done: private THREADS = $(VIEW_THREADS)
 $(FLOW_DIR)/views/done: $(FLOW_DIR)/views/inputs.sha
-	$(call timed,views,for corner in $(VIEW_CORNERS); do \
-	    STAGE=views VIEW_CORNER=$$corner TYPICAL_LIBERTY='$(TYPICAL_LIBERTY)' \
-	    $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views/views_$$corner.log) || exit 1; done)
+	$(call timed,views,for corner in $(VIEW_CORNERS); do for pass in driver pin; do \
+	    STAGE=views VIEW_CORNER=$$corner VIEW_PASS=$$pass TYPICAL_LIBERTY='$(TYPICAL_LIBERTY)' \
+	    $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views/views_$${corner}_$$pass.log) || exit 1; done; done)
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/csu.sdc
 	@for mode in func shift; do \

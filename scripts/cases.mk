@@ -16,7 +16,8 @@ case_inputs = CHECK_OUT=$(CASE_DIR)/$(1) CHECK_SYNTH=$(CASE_DIR)/good.v \
               MACRO_MODELS=rtl/macro_models/fakeram7_64x256.sv
 
 # The views cases are hand-written views of a three-pin block, each bad one
-# the good folder with one file replaced (tests/cases/checks/views/cases.txt).
+# the good folder with one file replaced (tests/cases/checks/views/cases.txt);
+# a replaced ports file is given to the check in place of the good one.
 VIEW_CASE_DIR    = tests/cases/checks/views
 view_case_inputs = CHECK_PORTS='ss=$(VIEW_CASE_DIR)/ports_ss.txt ff=$(VIEW_CASE_DIR)/ports_ff.txt'
 
@@ -101,7 +102,9 @@ check-cases: $(CASE_DIR)/good.def
 	  case "$$name" in ""|\#*) continue;; esac; \
 	  rm -rf $(CASE_DIR)/$$name && cp -r $(CASE_DIR)/views_good $(CASE_DIR)/$$name && \
 	  cp $(VIEW_CASE_DIR)/$$replacement $(CASE_DIR)/$$name/$$target || { failed=1; continue; }; \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views $(view_case_inputs) CHECK_HANDOFF=$(CASE_DIR)/$$name \
+	  ports='ss=$(VIEW_CASE_DIR)/ports_ss.txt ff=$(VIEW_CASE_DIR)/ports_ff.txt'; \
+	  ports=$$(echo "$$ports" | sed "s|$(VIEW_CASE_DIR)/$$target|$(VIEW_CASE_DIR)/$$replacement|"); \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views CHECK_PORTS="$$ports" CHECK_HANDOFF=$(CASE_DIR)/$$name \
 	      > $(CASE_DIR)/$$name.log 2>&1; then \
 	    echo "FAIL case $$name: check-views passed a bad input"; failed=1; \
 	  elif grep -q -- "$$expect" $(CASE_DIR)/$$name.log; then \

@@ -23,7 +23,9 @@
 # the slews that the specification's driver gives each input and clock pin
 # (the ports files) and at the specification's load plus the pin's own
 # capacitance. With T the clock's period, L its mean arrival at the
-# registers, [Dmin, Dmax] a port's budget and u the clock uncertainty:
+# registers counted from the clock pin (the "pin_arrival" lines, which leave
+# out the delay of the clock port's own driver, as the arcs do), [Dmin, Dmax]
+# a port's budget and u the clock uncertainty:
 #   input setup S fits when     L + Dmax + S + u_setup <= T
 #   input hold H fits when      L + Dmin - H - u_hold  >= 0
 #   late clock to output Q fits when  Q + Dmax + u_setup <= T + L
@@ -316,7 +318,7 @@ def budget(port, direction, period):
 
 def ports_file(entry):
     corner, _, path = entry.partition("=")
-    arrivals, slews = {}, {}
+    arrivals, slews, driven = {}, {}, set()
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -325,14 +327,18 @@ def ports_file(entry):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if len(words) >= 4 and words[0] == "arrival" and words[2] == "mean":
+        if len(words) >= 4 and words[0] == "pin_arrival" and words[2] == "mean":
             arrivals[words[1]] = float(words[3])
+        elif len(words) >= 4 and words[0] == "arrival" and words[2] == "mean":
+            driven.add(words[1])
         elif len(words) == 4 and words[0] == "slew":
             slews[words[1]] = (float(words[2]), float(words[3]))
-        elif words[0] not in ("corner", "arrival"):
+        elif words[0] != "corner":
             fail(f"{path}: a line that cannot be read: {line}")
     if not arrivals or not slews:
-        fail(f"{path} gives no clock arrival or no port slew")
+        fail(f"{path} gives no clock arrival from the pin or no port slew")
+    if driven - set(arrivals):
+        fail(f"{path} gives no clock arrival from the pin of {', '.join(sorted(driven - set(arrivals)))}")
     return corner.lower(), arrivals, slews
 
 

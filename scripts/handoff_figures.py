@@ -102,14 +102,28 @@ for (name, layer), boxes in sorted(supplies.items()):
 # Clock arrivals
 # ----------------------------------------------------------------------------
 
+# Insertion delay counts from the clock pin ("pin_arrival"). Sign-off and the
+# hand-off SDCs put the specification's driver on the clock ports too, which
+# adds its delay into the pin's load ("arrival").
 for entry in arguments.ports:
     corner, _, path = entry.partition("=")
-    found = re.findall(r"^arrival\s+(\S+)\s+mean\s+(\S+)\s+early\s+(\S+)\s+late\s+(\S+)", read(path), re.M)
+    text = read(path)
+    found = {}
+    for kind in ("arrival", "pin_arrival"):
+        for clock, mean, early, late in re.findall(
+                rf"^{kind}\s+(\S+)\s+mean\s+(\S+)\s+early\s+(\S+)\s+late\s+(\S+)", text, re.M):
+            found.setdefault(clock, {})[kind] = (mean, early, late)
     if not found:
         fail(f"{path}: no clock arrival")
-    for clock, mean, early, late in found:
+    for clock, kinds in sorted(found.items()):
+        if set(kinds) != {"arrival", "pin_arrival"}:
+            fail(f"{path}: {clock} lacks the arrival with the driver or from the pin")
+        mean, early, late = kinds["pin_arrival"]
         put(f"clock.{clock}.{corner}.mean_ps", mean, path)
         put(f"clock.{clock}.{corner}.reference_ps", f"{early} to {late}", path)
+        driven_mean, driven_early, driven_late = kinds["arrival"]
+        put(f"clock.{clock}.{corner}.driver_ps", f"{float(driven_mean) - float(mean):.2f}", path)
+        put(f"clock.{clock}.{corner}.signoff_reference_ps", f"{driven_early} to {driven_late}", path)
 
 # ----------------------------------------------------------------------------
 # Arcs against the port budgets
