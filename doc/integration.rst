@@ -20,7 +20,8 @@ guide (``doc/interface.rst``), and the function in the specification
 The figures of this datasheet come from the layout of commit ``c0ee5bb``,
 on which the whole sign-off run 9 passed. Figures marked (H) were written by
 ``make handoff-figures`` into ``build/handoff/figures.txt``, from a build of
-commit ``6c1a83f`` (the design files of ``c0ee5bb``) whose final DEF is the
+commit ``ba101dd`` (the design files of ``c0ee5bb``, with the clock
+arrivals of the views counted from the clock pins) whose final DEF is the
 same, byte for byte, as that of run 9 (the routed database's sha256 begins
 ``af99e93fca972b82``), and whose power at the three loads equals that of
 run 9. Other figures name their run. Every (H) figure must be taken again
@@ -111,20 +112,28 @@ outside the outline.
 The insertion delay of a clock is its mean arrival at the block's registers,
 counted from the clock pin, with the derates of the constraints and the
 extracted wires. SRAMs and clock gates are not counted. The port budgets
-count from this mean. The table below gives it at each corner (H), with the
-early and late arrival at the register nearest the mean, which sign-off
-uses as the reference of the port delays.
+count from this mean. It is measured with the slew that the specification's
+port driver (``BUFx4_ASAP7_75t_R``) gives the clock pin, but without that
+driver's own delay into the pin's load, which the top-level timer counts in
+its arrival at the pin. The table below gives it at each corner (H), with
+the early and late arrival at the register nearest the mean.
 
-===========  ======  ===============  =================
-Clock        Corner  Mean arrival ps  Reference ps
-===========  ======  ===============  =================
-``clk``      SS      412.65           382.91 to 442.38
-``clk``      TT      311.31           289.52 to 333.10
-``clk``      FF      253.86           236.57 to 271.15
-``clk_reg``  SS      205.90           191.29 to 220.51
-``clk_reg``  TT      150.33           139.34 to 160.85
-``clk_reg``  FF      119.32           110.89 to 127.75
-===========  ======  ===============  =================
+Sign-off and the hand-off SDCs put the specification's driver on every
+port, the clock ports too, so every arrival that they count is later by the
+driver's delay (column "Driver"). The last column gives the early and late
+arrival of the reference register that sign-off then uses for the port
+delays, and that the hand-off SDCs carry as numbers (section 10).
+
+===========  ======  ===============  ================  ======  =================
+Clock        Corner  Mean arrival ps  Reference ps      Driver  Sign-off ref. ps
+===========  ======  ===============  ================  ======  =================
+``clk``      SS      407.94           379.00 to 436.89  4.71    382.91 to 442.38
+``clk``      TT      308.20           286.86 to 329.55  3.11    289.52 to 333.10
+``clk``      FF      251.42           234.43 to 268.41  2.44    236.57 to 271.15
+``clk_reg``  SS      192.72           178.76 to 206.68  13.18   191.29 to 220.51
+``clk_reg``  TT      142.73           132.01 to 152.97  7.60    139.34 to 160.85
+``clk_reg``  FF      114.01           105.82 to 122.19  5.31    110.89 to 127.75
+===========  ======  ===============  ================  ======  =================
 
 The Liberty views also carry the spread of each tree, as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
@@ -154,14 +163,14 @@ on those. The margins bound s for each port group.
 ==========  ======  ===========  ==========  ============  ===========
 Ports       Corner  Input setup  Input hold  Output setup  Output hold
 ==========  ======  ===========  ==========  ============  ===========
-``tri_*``   SS      +36.6        +82.7       +104.9        +138.5
-``tri_*``   FF      +203.9       +38.0       +242.0        +61.6
-``rec_*``   SS      +46.3        +82.3       +56.2         +94.7
-``rec_*``   FF      +173.0       +47.4       +207.6        +38.6
-``reg_*``   SS      +4756.3      +62.6       +4597.0       +107.7
-``reg_*``   FF      +4879.3      +23.8       +4800.7       +47.5
-``scan_*``  SS      +49.0        +59.4       +57.0         +109.7
-``scan_*``  FF      +190.9       +29.1       +176.7        +45.9
+``tri_*``   SS      +41.4        +77.9       +100.2        +143.2
+``tri_*``   FF      +206.3       +35.5       +239.6        +64.0
+``rec_*``   SS      +51.0        +77.6       +51.5         +99.4
+``rec_*``   FF      +175.4       +45.0       +205.2        +41.1
+``reg_*``   SS      +4769.5      +49.4       +4583.8       +120.9
+``reg_*``   FF      +4884.6      +18.5       +4795.3       +52.8
+``scan_*``  SS      +53.7        +46.2       +52.3         +114.4
+``scan_*``  FF      +193.4       +24.7       +174.3        +48.4
 ==========  ======  ===========  ==========  ============  ===========
 
 The budgets are 270 ps on ``tri_*``, 300 ps on ``rec_*``, 5 ns on
@@ -173,8 +182,15 @@ check-views`` repeats the comparison on every new view.
 
 These margins count from the mean arrival, as the budgets do. Sign-off
 counts the port delays from the reference register of section 5.1, with its
-late arrival for setup and its early one for hold, so its port slacks are
-smaller by up to 30 ps at SS and 17 ps at FF.
+late arrival for setup and its early one for hold (last column, where the
+driver's delay reaches the reference and the other registers alike), so its
+port slacks are smaller by up to 30 ps at SS and 17 ps at FF.
+
+Up to commit ``cbdecde`` the table of section 5.1 and these margins counted
+the arrivals with the driver on the clock pin, so L stood too late by the
+"Driver" column and every margin was off by as much (input setup and output
+hold too small, input hold and output setup too large). The Liberty views
+were not affected: they are the same byte for byte either way.
 
 5.3 Register clock
 ------------------
@@ -292,4 +308,6 @@ arrival at SS in every ``-max`` delay and the early arrival at FF in every
 Output paths are timed a few picoseconds tighter, because sign-off credits
 the clock path that an output shares with the reference register and a
 fixed delay cannot. At TT, or for setup at FF and hold at SS, the delays
-must be taken again from the arrivals in section 5.1.
+must be taken again from the sign-off reference arrivals in section 5.1.
+The SDCs keep the specification's driver on every port, clocks included, as
+sign-off does, so that they time the block as sign-off did.
