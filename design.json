@@ -74,6 +74,7 @@
       "+test=reconfig",
       "+test=regs",
       "+test=resets",
+      "+test=reg_reset",
       "+test=idle",
       "+test=halfrate"
     ]

@@ -76,7 +76,8 @@ finding. Bench runs are named by their plusargs (``+test=NAME``).
      - The core asks for the configuration after its reset, the register
        domain sends its defaults after its reset, and a handshake in flight
        returns to idle on both sides. The minimum reset length is 30 ns.
-     - Bench run ``resets``.
+     - Bench runs ``resets`` and ``reg_reset`` (register reset with a flush
+       waiting, and with the core held in reset).
    * - R8
      - A projected vertex overflows signed 16.8 without a clip flag.
      - Serious
