@@ -190,8 +190,11 @@ whole sign-off run 8 (``make signoff`` from a clean checkout of commit
 layout of commit ``c0ee5bb``, which differs from 7f by seven resized cells,
 in sign-off's slack check alone (run 9a). The bench runs passed on the RTL
 (bench, 15 of 15 items) and on the synthesised and routed netlists
-(gatesim, 22 of 22 items). The result of each finding's
-test or run is given in the table below.
+(gatesim, 22 of 22 items). The whole sign-off run 10 (commit ``cb400d1``,
+``runs/09_clock_pin_views.rst``) rebuilt the layout of ``c0ee5bb`` byte for
+byte and passed every check again, with the bench run ``reg_reset`` added
+(bench, 16 of 16 items; gatesim, 24 of 24 items). The result of each
+finding's test or run is given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +225,8 @@ test or run is given in the table below.
      - Bench runs ``flush_idle`` and ``reconfig``
      - Passed, RTL and netlists.
    * - R7
-     - Bench run ``resets``
-     - Passed, RTL and netlists.
+     - Bench runs ``resets`` and ``reg_reset``
+     - Passed, RTL and netlists (``reg_reset`` in run 10).
    * - R8
      - Bench run ``mixed_guard``
      - Passed, RTL and netlists.

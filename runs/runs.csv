@@ -13,3 +13,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 7,359adae,eco,2.8,-,10.3,0,0,151028,-
 7f,2ccce33,final,2.2,0.0,0.8,0,0,149822,25048.2
 9,c0ee5bb,signoff,4.5,0.0,9.9,0,0,149822,25049.0
+10,cb400d1,signoff,4.5,0.0,9.9,0,0,149822,25049.0

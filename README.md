@@ -11,17 +11,21 @@ clock and a 100 MHz register port.
 
 ![Routed layout](runs/csu_routed.png)
 
-**Status: release 1.0, signed off.** `make signoff SIGNOFF_RECORD=1` from a
-clean checkout of commit `c0ee5bb`, with the locked limits found, ended
-with `SIGNOFF PASS csu: 28 passed` and every own check passed (run 9,
-`runs/08_whole_signoff.rst`); `signoff/pending` lists nothing. The RTL is
-frozen at commit `33d04b5`. The open items are listed below.
+**Status: release 1.0.1, signed off.** `make signoff SIGNOFF_RECORD=1` from
+a clean checkout of commit `cb400d1`, with the locked limits found, ended
+with `SIGNOFF PASS csu: 28 passed` and every own check passed (run 10,
+`runs/09_clock_pin_views.rst`); `signoff/pending` lists nothing. The RTL is
+frozen at commit `33d04b5`, and run 10 rebuilt the layout of release 1.0
+(run 9 of `c0ee5bb`, `runs/08_whole_signoff.rst`) byte for byte. The open
+items are listed below.
 
 ## Targets and results
 
 The figures below come from the whole sign-off run 9 of commit `c0ee5bb`
-and its own checks, unless another run is named; the runs are recorded in
-`runs/` (`runs/runs.csv`, and `runs/signoff.csv` for run 9). The outline
+and its own checks, unless another run is named; run 10 of commit
+`cb400d1`, on the same layout, gave every one of them again. The runs are
+recorded in `runs/` (`runs/runs.csv`, and `runs/signoff.csv` for runs 9
+and 10, which recorded the same figures). The outline
 is frozen in `flow/outline.tcl` at 356.40 x 179.28 um (63,895 um2), inside
 the locked goal of 63,890 to 63,900 um2.
 
@@ -39,10 +43,10 @@ the locked goal of 63,890 to 63,900 um2.
 | SLVT share | at most 25% of cells | 0% (RVT 67.9%, LVT 32.1%) | `make check-vt`, run 9 |
 | Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 9 |
 | Coverage | 90% lines and branches | 100% and 100% | run 9 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | run 9 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | runs 9 and 10 |
 | Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles, `clk_reg` on chain 15 | `make check-scan-shift`, run 9 |
 | Reset, four-state | no unknown control output | none | `make check-reset-x`, run 9 |
-| Reset from random state | every bench run, named seeds | 11 runs under 8 seeds pass | `make check-random-start`, CI |
+| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start`, CI |
 | Equivalence | routed netlist equals RTL | proved | `make check-equiv` on the layout of `c0ee5bb` |
 | Power at TT, workload | measured | 205.1 mW (SRAMs 69.8 mW) | run 9 |
 | Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.9%; half rate 57.3% | `make check-power`, run 9 |
@@ -73,7 +77,12 @@ classification and the fixes that took half of them out
 (mutant 97 caught); reset tests from random initial state in CI; the
 flow-to-sign-off slack correlation (`runs/07_hold_buffers.rst`, section 5);
 the hand-off set with its power report, stand-alone SDCs of both modes and
-the view check; the integration datasheet (`doc/integration.rst`).
+the view check; the integration datasheet (`doc/integration.rst`). Since
+release 1.0: the clock insertion delay of the datasheet and the view
+check count from the clock pins, leaving out the port driver's own delay
+(4.7 ps on `clk` and 13.2 ps on `clk_reg` at SS, run 10), and the bench run
+`reg_reset` catches the removed resets of `ctrl_flush` and `count_copy`
+(`runs/09_clock_pin_views.rst`).
 
 Open:
 
@@ -83,8 +92,10 @@ Open:
   assertions, where the mutants change only the clocking of the stage-27
   and stage-28 carry registers and no port. Mutants 17, 27 and 91 are equal
   to the design (`runs/06_whole_signoff.rst`, section 5).
-* Known weaknesses of the bench: removing the resets of `ctrl_flush` and
-  `count_copy` in `csu_regs.sv` is caught by no test; the bench's own bit
+* Known weaknesses of the bench: a register reset alone cannot show a
+  missing reset of `count_copy` at the ports (the core's next snapshot
+  refreshes the copies first), so only `reg_reset` with the core held in
+  reset catches it; the bench's own bit
   and integer variables are not randomised by the random-start runs; the
   behavioural stand-in `tests/bench/csu_stub.sv` fails bench runs `regs`,
   `oneface` and `mixed_guard`, so those runs are not shown to pass on a
@@ -100,13 +111,20 @@ Open:
 * `make` runs the three power runs (about 19 minutes) after every layout
   change, and fails when a power ratio fails.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the commit that adds this section. Its design and flow
-files are those of commit `c0ee5bb`, from a clean checkout of which the
-whole sign-off run 9 passed; the commits after `c0ee5bb` change only
+Release 1.0.1 is the commit that adds this section. Its design, flow and
+bench files are those of commit `cb400d1`, from a clean checkout of which
+the whole sign-off run 10 passed; the commits after `cb400d1` change only
 records and documents.
 
+* Changes from release 1.0 (the commit that added its section, whose
+  design was signed off in run 9 of `c0ee5bb`): the hand-off views stage
+  measures the clock arrivals from the clock pins as well (`ba101dd`), so
+  that the insertion delay of `doc/integration.rst` and the view check no
+  longer count the port driver's delay; the Liberty views, the layout and
+  the hand-off SDCs are unchanged. The bench run `reg_reset` is added
+  (`cb400d1`). RTL, constraints and layout are those of release 1.0.
 * Contents: the frozen RTL (`rtl/`), the constraints of `func` and `shift`,
   the flow that rebuilds the layout from them (`make`), the testbench and
   the own checks.
@@ -115,7 +133,7 @@ records and documents.
   `csu_ss.lib`, `csu_ff.lib`, `csu_func.sdc`, `csu_shift.sdc`,
   `csu_power.txt`, and `figures.txt` from `make handoff-figures`
   (`doc/integration.rst`, section 10).
-* Sign-off: run 9, `SIGNOFF PASS csu: 28 passed`, figures in
+* Sign-off: run 10, `SIGNOFF PASS csu: 28 passed`, figures in
   `runs/signoff.csv`.
 * Open: the items under "Open" above.
 
