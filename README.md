@@ -175,7 +175,7 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 | `tests/bench/run.sh` | the testbench runs in Verilator |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
-clean clone of commit `6c1a83f` (the design files of `c0ee5bb`), with an
-empty home folder, it took 36 minutes and closed with 8 passed, 0 failed,
-the random-start step among them. The later commits change only records
-and documents.
+clean clone of commit `2b1d97e` (the design, flow and bench files of
+`cb400d1`), with an empty home folder, it took 43 minutes and closed with
+8 passed, 0 failed, the random-start step among them. The later commits
+change only records and documents.
