@@ -71,16 +71,50 @@ check-floorplan:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Clock latency and skew
+# Clock arrival by sink class, one corner a session
 # ----------------------------------------------------------------------------
+
+# Bars of the specification: the setup skew of register paths at SS (8.1),
+# port registers around the mean arrival (8.2) and the lead of the SRAM gates
+# at FF (8.3). The plane caches of faces 1 and 2 are held instead to hold at
+# their macro inputs, as 8.3 allows. The gate lead and the SS ratio are
+# printed beside their figures and judge nothing.
+CHECK_SKEW_PS       ?= 20
+CHECK_PORT_PS       ?= 30
+CHECK_SRAM_LEAD_PS  ?= 60
+CHECK_SRAM_SHORT    ?= g_face\[[12]\].u_cache.*
+CHECK_SRAM_TAP      ?= clkbuf_sram_*
+CHECK_GATE_LEAD_PS  ?= 100
+CHECK_SRAM_SS_RATIO ?= 1.6
+CHECK_CLOCK_SINKS   ?= clk:register,gate,sram_gate,sram clk_reg:register,gate
+CHECK_PORT_GROUPS   ?= tri_* rec_* reg_*
+CHECK_UNGATED_PORTS ?= tri_valid tri_data rec_ready rec_data
+CHECK_SCAN_PORTS    ?= scan_in* scan_out*
+CHECK_FAST_LIBS     ?= $(FAST_LIBERTY) $(MACRO_LIBERTY)
 
 check-clocks:
 	@mkdir -p $(CHECK_OUT)
-	@$(check_env) CHECK_LIBS='$(CHECK_LIBS)' CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SDC=$(CHECK_SDC) \
-	CHECK_RCX=$(CHECK_RCX) CHECK_WIRE_RC=$(CHECK_WIRE_RC) \
-	$(call check_layout,scripts/report_clocks.tcl,$(CHECK_OUT)/clocks.log) || status=1; \
-	sed -n '/^clock /,$$p' $(CHECK_OUT)/clocks.log | grep -v '^\[' ; \
-	grep -q '^PASS' $(CHECK_OUT)/clocks.log && [ "$$status" != 1 ]
+	@status=0; \
+	for corner in ss ff; do \
+	  libs='$(CHECK_LIBS)'; \
+	  if [ $$corner = ff ]; then libs='$(CHECK_FAST_LIBS)'; fi; \
+	  log=$(CHECK_OUT)/clocks_$$corner.log; \
+	  $(check_env) CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SDC=$(CHECK_SDC) \
+	  CHECK_OUT=$(CHECK_OUT) CHECK_RCX=$(CHECK_RCX) CHECK_WIRE_RC=$(CHECK_WIRE_RC) \
+	  CHECK_SKEW_PS=$(CHECK_SKEW_PS) CHECK_PORT_PS=$(CHECK_PORT_PS) CHECK_SRAM_LEAD_PS=$(CHECK_SRAM_LEAD_PS) \
+	  CHECK_SRAM_SHORT='$(CHECK_SRAM_SHORT)' CHECK_SRAM_TAP='$(CHECK_SRAM_TAP)' \
+	  CHECK_GATE_LEAD_PS=$(CHECK_GATE_LEAD_PS) CHECK_SRAM_SS_RATIO=$(CHECK_SRAM_SS_RATIO) \
+	  CHECK_CLOCK_SINKS='$(CHECK_CLOCK_SINKS)' CHECK_PORT_GROUPS='$(CHECK_PORT_GROUPS)' \
+	  CHECK_UNGATED_PORTS='$(CHECK_UNGATED_PORTS)' CHECK_SCAN_PORTS='$(CHECK_SCAN_PORTS)' \
+	  $(call check_layout,scripts/report_clocks.tcl,$$log) || status=1; \
+	  if grep -q '^clocks at ' $$log; then \
+	    sed -n '/^clocks at /,$$p' $$log | grep -v '^\['; \
+	  else \
+	    tail -5 $$log; \
+	  fi; \
+	  grep -q '^PASS' $$log || { grep -q '^FAIL' $$log || echo "FAIL: the clock report at $$corner stopped without a verdict (see $$log)"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Threshold mix, clock gating and utilisation

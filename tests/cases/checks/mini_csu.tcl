@@ -3,8 +3,10 @@
 # ===========================================================================
 
 # It has the block's ports, two cache macros as a face pair, 16 scan chains
-# of a few flops, reset and request synchronisers and two clock gates. The
-# layout is written to $env(CASE_DIR)/good.def and the netlist to good.v.
+# of a few flops, reset and request synchronisers, two clock gates and a gate
+# for each macro. The layout, with clock trees and the macro gates on a tap
+# of the clock port, is written to $env(CASE_DIR)/good.def and the netlist,
+# without the trees, to good.v.
 
 set out_dir  $env(CASE_DIR)
 set platform $env(PLATFORM_DIR)
@@ -92,15 +94,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set qn "data_${chain}_${index}_qn"
     wire $qn
     set si [link $chain $qn]
-    set d [expr {$index == 0 ? "tri_valid" : $si}]
+    # loaded from a synchroniser, since no triangle port register is gated
+    set d [expr {$index > 0 ? $si : $chain == 15 ? "reg_run" : "core_run"}]
     flop $name $clock $d $si $qn
   }
   cell BUFx2 "u_scan.u_out_$chain" [list A $tail($chain) Y "scan_out\[$chain\]"]
 }
 
-# face 0 cache pair
+# face 0 cache pair, each macro behind a gate of its own
 foreach half {a b} {
-  cell fakeram7_64x256_dummy u_face0.u_cache_$half.u_macro [list clk clk]
+  wire macro_clk_$half
+  cell ICGx1 u_face0.u_cache_$half.u_clock_gate.u_icg [list CLK clk ENA core_run SE scan_en GCLK macro_clk_$half]
+  cell fakeram7_64x256_dummy u_face0.u_cache_$half.u_macro [list clk macro_clk_$half]
 }
 
 set fh [open $out_dir/good.v w]
@@ -199,6 +204,48 @@ foreach bterm [$block getBTerms] {
 
 global_placement -skip_io -density 0.3
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+foreach liberty [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*] \
+                   $platform/lib/NLDM/fakeram7_64x256.lib] {
+  read_liberty $liberty
+}
+read_sdc [file join [file dirname [info script]] mini.sdc]
+source $platform/setRC.tcl
+
+# Weak buffers give the small tree enough depth for the macro gates' tap to
+# lead its registers by more than 60 ps at FF.
+clock_tree_synthesis -buf_list BUFx2_ASAP7_75t_R -root_buf BUFx2_ASAP7_75t_R -max_skew 10
+
+# The macro gates move from the tree to a tap beside the root buffer, so
+# that they lead the registers as in the block.
+set port_net [$block findNet clk]
+set root [[lindex [$port_net getITerms] 0] getInst]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clkbuf_sram_0]
+set tap_net [odb::dbNet_create $block clknet_sram_0]
+$tap_net setSigType CLOCK
+$tap setLocation {*}[$root getLocation]
+$tap setPlacementStatus PLACED
+[$tap findITerm A] connect $port_net
+[$tap findITerm Y] connect $tap_net
+set old_nets {}
+foreach half {a b} {
+  set clock_pin [[$block findInst u_face0.u_cache_$half.u_clock_gate.u_icg] findITerm CLK]
+  lappend old_nets [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $tap_net
+}
+foreach net [lsort -unique $old_nets] {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+detailed_placement
+
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
