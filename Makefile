@@ -55,10 +55,11 @@ FLOORPLAN_SETTINGS = $(NUM_LANES) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(COR
 PLACE_SETTINGS    = $(SCAN_CHAINS) $(SCAN_BUFFER) $(PLACE_DENSITY) $(PLACE_SEED) '$(DONT_USE_CELLS)' '$(HOLD_CELLS)' \
                     $(SETUP_SLACK_MARGIN)
 CTS_SETTINGS      = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) '$(LAYOUT_CTS_ARGS)' \
-                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_TAP) $(SRAM_CLOCK_TAP_DELAY) '$(HOLD_CELLS)'
+                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_TAP) '$(SRAM_CLOCK_TAP_SIZES)' $(SRAM_CLOCK_TAP_DELAY) '$(HOLD_CELLS)'
 ROUTE_SETTINGS    = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENT) \
                     $(SETUP_SLACK_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_HOLD_REPAIR)
-ECO_SETTINGS      = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(ECO_OPTIONS)'
+ECO_SETTINGS      = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(ECO_OPTIONS)' \
+                    $(VT_RECOVERY_THRESHOLD) $(VT_RECOVERY_BATCH)
 FINAL_SETTINGS    = $(FILL_CELLS) $(CELL_GDS) $(GDS_ALLOW_EMPTY)
 
 synth:     $(FLOW_DIR)/synth/done
@@ -117,7 +118,7 @@ $(FLOW_DIR)/route/done: $(FLOW_DIR)/route/inputs.sha
 # Timing ECO on the routed database: repair on extracted wires, and routing
 # of the touched nets alone (the layout tool's own command, tools/eco.tcl)
 $(FLOW_DIR)/eco/inputs.sha: FORCE $(FLOW_DIR)/route/done
-	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) $(ECO_SCRIPT) $(ECO_EDITS),$(ECO_SETTINGS))
+	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) $(ECO_SCRIPT) $(ECO_EDITS) flow/vt_recovery.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco/done: $(FLOW_DIR)/eco/inputs.sha
 	$(call timed,eco,STAGE=eco $(call run_layout,$(ECO_SCRIPT),$(FLOW_DIR)/eco/eco.log))
@@ -210,10 +211,9 @@ $(FLOW_DIR)/equivalence/done: $(FLOW_DIR)/equivalence/inputs.sha
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The sign-off scripts add their own steps in signoff/signoff.mk, as
-# prerequisites of signoff-checks or by setting SIGNOFF_COMMAND.
+# scripts/signoff.mk, included through scripts/ci.mk at the end of this
+# file, sets SIGNOFF_COMMAND to the whole run followed by the own checks.
 SIGNOFF_COMMAND ?= signoff run signoff/csu.toml
--include signoff/signoff.mk
 
 signoff-checks: all
 	$(SIGNOFF_COMMAND)

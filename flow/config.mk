@@ -106,6 +106,8 @@ export CTS_WIRE_LAYER     = M5
 # register tree, so that its 50 ps input hold needs no buffers
 export SRAM_CLOCK_ADVANCE = 60
 export SRAM_CLOCK_TAP     = BUFx4_ASAP7_75t_L
+# Sizes that a tap short of the lead steps through, smallest first
+export SRAM_CLOCK_TAP_SIZES = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_TAP_DELAY = 25
 
 # ----------------------------------------------------------------------------
@@ -120,6 +122,13 @@ export ROUTE_HOLD_REPAIR  = 0
 # The kit's delay cells, barred from synthesis with the other weak cells,
 # serve hold repair: one HB4 gives twice a BUFx2's delay for 1.4 times its area.
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# LVT cells whose setup slack on the extracted wires is above the threshold
+# (ps) are tried as RVT, in batches from the most slack down, and a batch
+# stays only where no slack or total negative slack gets worse with the ECO
+# margins laid on top of the uncertainties.
+export VT_RECOVERY_THRESHOLD = 20
+export VT_RECOVERY_BATCH     = 2000
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -128,9 +128,34 @@ foreach gate [lsort -unique $sram_gates] {
 }
 detailed_placement
 estimate_parasitics -placement
+
+proc sram_lead {gate start} {
+    expr {$start - [early_arrival [$gate findITerm CLK]]}
+}
+
+# Taps short of the lead are sized up a step a round. A branch that ends
+# too close to the gate keeps its shortfall, and hold repair at the macro
+# inputs makes up the rest.
+set tap_sizes $::env(SRAM_CLOCK_TAP_SIZES)
+foreach round [lrange $tap_sizes 1 end] {
+    set resized 0
+    foreach {gate start} $advanced {
+        if {[sram_lead $gate $start] >= $::env(SRAM_CLOCK_ADVANCE)} continue
+        set tap [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+        set size [lsearch -exact $tap_sizes [[$tap getMaster] getName]]
+        if {$size < 0 || $size + 1 >= [llength $tap_sizes]} continue
+        $tap swapMaster [[ord::get_db] findMaster [lindex $tap_sizes [expr {$size + 1}]]]
+        incr resized
+    }
+    if {$resized == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 set report {}
 foreach {gate start} $advanced {
-    lappend report [format "%s %.1f" [$gate getName] [expr {$start - [early_arrival [$gate findITerm CLK]]}]]
+    set tap [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+    lappend report [format "%s %.1f %s" [$gate getName] [sram_lead $gate $start] [[$tap getMaster] getName]]
 }
 puts "sram clock advance (ps): [join $report {, }]"
 
@@ -144,8 +169,8 @@ load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+repair_setup $::env(SETUP_SLACK_MARGIN)
+repair_hold  $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
 

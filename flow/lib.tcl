@@ -77,6 +77,40 @@ proc set_dont_use_cells {} {
     unset_dont_use $::env(HOLD_CELLS)
 }
 
+# Setup repair without the delay cells. Left free, it sizes buffers with
+# slack down to them, port buffers among them, which then drive the long
+# wires from the block's edge with a slow slew.
+proc repair_setup {margin} {
+    set_dont_use $::env(HOLD_CELLS)
+    repair_timing -setup -setup_margin $margin
+    unset_dont_use $::env(HOLD_CELLS)
+}
+
+# Hold repair that leaves the port buffers as they are, so that the delay
+# goes in beside the registers
+proc repair_hold {margin} {
+    set buffers [port_buffers]
+    set_dont_touch $buffers
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $buffers
+}
+
+# Buffers between a port and the logic, the clock roots left out
+proc port_buffers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|HB)} [$master getName]]} {
+                lappend found [[$iterm getInst] getName]
+            }
+        }
+    }
+    return [get_cells [lsort -unique $found]]
+}
+
 # ----------------------------------------------------------------------------
 # Saving and reporting
 # ----------------------------------------------------------------------------

@@ -19,13 +19,13 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_setup $::env(SETUP_SLACK_MARGIN)
 # Global-route estimates foretell hold no better than the tree's, and the
 # ECO stage repairs hold on extracted wires. With ROUTE_HOLD_REPAIR 0 hold is
 # left to the ECO stage alone; with 1, misses beyond ROUTE_HOLD_MARGIN are
 # mended here as well.
 if {$::env(ROUTE_HOLD_REPAIR)} {
-  repair_timing -hold  -hold_margin  $::env(ROUTE_HOLD_MARGIN)
+  repair_hold $::env(ROUTE_HOLD_MARGIN)
 }
 detailed_placement
 global_route -end_incremental
