@@ -18,12 +18,24 @@ set_dont_use_cells
 set eco_drc $stage_dir/drc.rpt
 file delete -force $eco_drc
 
+# Port buffers stay as they are (flow/lib.tcl, repair_setup).
+set port_buffers [port_buffers]
+set_dont_touch $port_buffers
 repair_routed_timing {*}$::env(ECO_OPTIONS) \
     -rounds       $::env(ECO_ROUNDS) \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args   [list -output_drc $eco_drc]
+unset_dont_touch $port_buffers
+
+# LVT cells with slack go back to RVT on the repaired block's extracted
+# wires (flow/vt_recovery.tcl). The swaps keep outlines and pins, so nothing
+# is routed again.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source flow/vt_recovery.tcl
+recover_vt $::env(VT_RECOVERY_THRESHOLD) $::env(VT_RECOVERY_BATCH) \
+    $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 # Named edits that the whole sign-off asked for, each with its reason
 source $::env(ECO_EDITS)

@@ -10,28 +10,13 @@
 # edit list never lands silently on another layout.
 
 # Port buffers to resize: instance, expected master, new master, reason.
-set eco_port_resizes {
-    {input19205 HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
-     "scan_in[10] to the SI pin of u_core_ctrl.hold_idle_time[0] (chain 10's
-      first flop): hold repair turned the port buffer into a delay cell,
-      which drives 9.9 fF of wire from the west edge with a 230 ps slew.
-      Sign-off read -2.6 ps of setup at SS where the flow read +15.6 ps.
-      With BUFx2 the flow reads +101.7 ps of setup and +11.5 ps of hold."}
-}
+# None: the port buffers are kept out of hold repair in the tree and ECO
+# stages, so no delay cell drives a port's wire any more.
+set eco_port_resizes {}
 
-# SRAM clock gates whose tap leads the register tree by less than
-# SRAM_CLOCK_ADVANCE at FF (flow/cts.tcl prints the leads): their tap,
-# a BUFx4 on a 41 fF wire, is sized up so that the gate is clocked earlier.
-# Reason: their write-data inputs read +0.8 to +3.5 ps of hold at FF in
-# sign-off, after fill, where the ECO stage had kept its 5 ps margin.
-set eco_sram_taps {
-    {g_face[0].u_cache.u_ram_a.u_clock_gate.u_icg}
-    {g_face[1].u_cache.u_ram_a.u_clock_gate.u_icg}
-    {g_face[1].u_cache.u_ram_b.u_clock_gate.u_icg}
-    {g_face[2].u_cache.u_ram_a.u_clock_gate.u_icg}
-    {g_face[2].u_cache.u_ram_b.u_clock_gate.u_icg}
-    {g_face[5].u_cache.u_ram_a.u_clock_gate.u_icg}
-}
+# SRAM clock gates whose tap is sized up here. None: the tree stage sizes
+# every tap from its measured lead (flow/cts.tcl).
+set eco_sram_taps {}
 set eco_tap_master BUFx12_ASAP7_75t_L
 
 proc eco_master {inst} {
@@ -39,6 +24,10 @@ proc eco_master {inst} {
 }
 
 set block [ord::get_db_block]
+if {[llength $eco_port_resizes] == 0 && [llength $eco_sram_taps] == 0} {
+    puts "eco edits: none"
+    return
+}
 follow_edits
 
 foreach edit $eco_port_resizes {
