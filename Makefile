@@ -54,12 +54,12 @@ FLOORPLAN_SETTINGS = $(NUM_LANES) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(COR
                     $(GRID_M5_PITCH) $(GRID_M6_PITCH) $(GRID_M7_PITCH) "$$($(LAYOUT_TOOL) -version)"
 PLACE_SETTINGS    = $(SCAN_CHAINS) $(SCAN_BUFFER) $(PLACE_DENSITY) $(PLACE_SEED) '$(DONT_USE_CELLS)' '$(HOLD_CELLS)' \
                     $(SETUP_SLACK_MARGIN)
-CTS_SETTINGS      = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) '$(LAYOUT_CTS_ARGS)' \
+CTS_SETTINGS      = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) '$(LAYOUT_CTS_ARGS)' '$(LAYOUT_HOLD_ARGS)' \
                     $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_TAP) '$(SRAM_CLOCK_TAP_SIZES)' $(SRAM_CLOCK_TAP_DELAY) '$(HOLD_CELLS)'
-ROUTE_SETTINGS    = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENT) \
+ROUTE_SETTINGS    = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENT) '$(LAYOUT_HOLD_ARGS)' \
                     $(SETUP_SLACK_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_HOLD_REPAIR)
-ECO_SETTINGS      = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(ECO_OPTIONS)' \
-                    $(VT_RECOVERY_THRESHOLD) $(VT_RECOVERY_BATCH)
+ECO_SETTINGS      = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(ECO_OPTIONS)' '$(LAYOUT_HOLD_ARGS)' \
+                    $(VT_RECOVERY_THRESHOLD) $(VT_RECOVERY_BATCH) $(HOLD_RECOVERY_PASSES) $(HOLD_RECOVERY_GUARD)
 FINAL_SETTINGS    = $(FILL_CELLS) $(CELL_GDS) $(GDS_ALLOW_EMPTY)
 
 synth:     $(FLOW_DIR)/synth/done
@@ -118,7 +118,8 @@ $(FLOW_DIR)/route/done: $(FLOW_DIR)/route/inputs.sha
 # Timing ECO on the routed database: repair on extracted wires, and routing
 # of the touched nets alone (the layout tool's own command, tools/eco.tcl)
 $(FLOW_DIR)/eco/inputs.sha: FORCE $(FLOW_DIR)/route/done
-	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) $(ECO_SCRIPT) $(ECO_EDITS) flow/vt_recovery.tcl,$(ECO_SETTINGS))
+	$(call stamp,$@,$(FLOW_DIR)/route/csu.odb $(COMMON_SCRIPTS) $(ECO_SCRIPT) $(ECO_EDITS) flow/vt_recovery.tcl \
+	    flow/hold_recovery.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco/done: $(FLOW_DIR)/eco/inputs.sha
 	$(call timed,eco,STAGE=eco $(call run_layout,$(ECO_SCRIPT),$(FLOW_DIR)/eco/eco.log))

@@ -379,6 +379,9 @@ In scan test (``test_mode`` high) both synchronised resets are held released.
 
 The setup budget of one ``clk`` stage at SS is derived below from the
 period. Scan flops are RVT or LVT; SLVT cells are kept for named paths.
+Once the block is routed, every LVT cell outside the clock network that
+has more than 20 ps of setup slack on the extracted wires is tried as RVT,
+and kept where no setup or hold slack falls below the ECO margins.
 
 =========================================  ========
 Item                                       ps
@@ -436,16 +439,21 @@ Macro read to the emitter queues               registered at the face, then a tw
 Hold is checked at SS and FF with 8 ps of uncertainty, and the layout keeps
 5 ps more where it still estimates wires, which is the 99th percentile of
 how far the placement estimate reads hold above the extracted routed wires
-at FF (flow run 5). The SRAMs ask 50 ps of hold at every input and corner.
+at FF (flow run 5). The ECO stage keeps the same 5 ps on the extracted
+wires. Hold repair pads only the ends that miss the margin, and the ECO
+stage takes out again every delay cell whose ends keep the margin at SS
+and FF without it. The SRAMs ask 50 ps of hold at every input and corner.
 A write or address register launches through ``SDFHx1`` in about 38 ps at
 FF, and an SRAM's clock gate adds about 19 ps behind its clock pin, so a
 gate clocked level with the registers leaves the macro inputs about 40 ps
 short of hold, which took half of all hold buffers in run 5. Each SRAM
 clock gate therefore takes its clock from a tap higher on its branch of the
 tree, chosen to lead the register tree by at least 60 ps of early arrival
-at FF and by about 1.6 times as much at SS. Where a branch ends too close
-to the gate for that lead (the plane caches of faces 1 and 2, 38 to 46 ps
-in flow run 7f), hold buffers at the macro inputs make up the rest. The write and address paths give
+at FF and by about 1.6 times as much at SS. A tap that falls short of the
+lead after placement is sized up, from ``BUFx4`` through ``BUFx8`` to
+``BUFx12``. Where a branch ends too close to the gate for that lead (the
+plane caches of faces 1 and 2), hold buffers at the macro inputs make up
+the rest. The write and address paths give
 that time from more than 235 ps of setup slack at SS, and the read paths
 into the emitter gain it.
 

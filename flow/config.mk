@@ -114,7 +114,9 @@ export SRAM_CLOCK_TAP_DELAY = 25
 # Timing repair
 # ----------------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN = 0
+# Placement, the tree and global routing aim at the ECO stage's setup margin,
+# so that fewer near misses reach the routed block
+export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 5
 export ROUTE_HOLD_MARGIN  = 0
 # Global routing mends no hold (0): the ECO stage repairs it on extracted wires
@@ -122,6 +124,12 @@ export ROUTE_HOLD_REPAIR  = 0
 # The kit's delay cells, barred from synthesis with the other weak cells,
 # serve hold repair: one HB4 gives twice a BUFx2's delay for 1.4 times its area.
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Passes that take out the delay cells whose hold slack on the extracted
+# wires, less their own delay, is above the ECO margin and the guard (ps)
+# for the rerouted wire
+export HOLD_RECOVERY_PASSES  = 2
+export HOLD_RECOVERY_GUARD   = 3
 
 # LVT cells whose setup slack on the extracted wires is above the threshold
 # (ps) are tried as RVT, in batches from the most slack down, and a batch

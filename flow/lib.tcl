@@ -91,7 +91,7 @@ proc repair_setup {margin} {
 proc repair_hold {margin} {
     set buffers [port_buffers]
     set_dont_touch $buffers
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$::env(LAYOUT_HOLD_ARGS)
     unset_dont_touch $buffers
 }
 

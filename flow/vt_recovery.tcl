@@ -116,13 +116,12 @@ proc recovery_try {insts start} {
 }
 
 proc recover_vt {threshold batch setup_margin hold_margin} {
-    set ps [sta::time_ui_sta 1.0]
     puts "vt recovery before: [recovery_counts], leakage at SS [recovery_leakage] mW"
 
     set ranked {}
     foreach inst [recovery_candidates] {
         set slack [recovery_slack $inst slack_max]
-        if {$slack >= $threshold * $ps} {
+        if {$slack >= $threshold} {
             lappend ranked [list $slack $inst]
         }
     }
