@@ -25,6 +25,34 @@ repair_routed_timing {*}$::env(ECO_OPTIONS) \
     -rounds       $::env(ECO_ROUNDS) \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
+    -hold_args    $::env(LAYOUT_HOLD_ARGS) \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args   [list -output_drc $eco_drc]
+unset_dont_touch $port_buffers
+
+# Delay cells that the extracted wires do not need come out again
+# (flow/hold_recovery.tcl), their nets routed anew by the layout tool, and
+# a second repair mends the few ends that the rerouted wires leave short.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source flow/hold_recovery.tcl
+for {set pass 1} {$pass <= $::env(HOLD_RECOVERY_PASSES)} {incr pass} {
+    set removed [hold_recovery_candidates hold* $::env(ECO_HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD)]
+    if {[llength $removed] == 0} break
+    follow_edits
+    remove_buffers {*}$removed
+    set result [follow_edits -detailed \
+        -route_args   [list -output_drc $eco_drc] \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+    puts "hold recovery pass $pass: [llength $removed] delay cells out, $result"
+}
+
+set port_buffers [port_buffers]
+set_dont_touch $port_buffers
+repair_routed_timing {*}$::env(ECO_OPTIONS) \
+    -rounds       $::env(ECO_ROUNDS) \
+    -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin  $::env(ECO_HOLD_MARGIN) \
+    -hold_args    $::env(LAYOUT_HOLD_ARGS) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args   [list -output_drc $eco_drc]
 unset_dont_touch $port_buffers

@@ -28,9 +28,12 @@ run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) >
 
 # The layout tool's own settings, which the stage scripts take by name:
 # LAYOUT_ESTIMATE_TCL is sourced behind the wire values of every stage, and
-# LAYOUT_CTS_ARGS is added to the tree builder's options.
+# LAYOUT_CTS_ARGS is added to the tree builder's options, and
+# LAYOUT_HOLD_ARGS to those of hold repair: -hold_missed_only keeps the
+# repair from padding ends that already meet the hold margin.
 export LAYOUT_ESTIMATE_TCL ?= tools/estimate.tcl
 export LAYOUT_CTS_ARGS     ?=
+export LAYOUT_HOLD_ARGS    ?= -hold_missed_only
 export LAYOUT_TREE_TCL     ?= tools/tree.tcl
 
 # Timing ECO on the routed database (tools/eco.tcl, the layout tool's
