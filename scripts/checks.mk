@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/checks.mk
+include scripts/power.mk
 
 CHECK_OUT       ?= build/checks
 CHECK_THREADS   ?= 2
