@@ -114,9 +114,12 @@ export SRAM_CLOCK_TAP_DELAY = 25
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Placement, the tree and global routing aim at the ECO stage's setup margin,
-# so that fewer near misses reach the routed block
+# The tree and global routing aim at the ECO stage's setup margin, so that
+# fewer near misses reach the routed block. Placement aims at 0: at 5 ps the
+# tree builder made 2,656 clock buffers in place of 1,694, for 2.2 mW more
+# clock power at full load.
 export SETUP_SLACK_MARGIN = 5
+export PLACE_SETUP_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 export ROUTE_HOLD_MARGIN  = 0
 # Global routing mends no hold (0): the ECO stage repairs it on extracted wires
@@ -124,6 +127,11 @@ export ROUTE_HOLD_REPAIR  = 0
 # The kit's delay cells, barred from synthesis with the other weak cells,
 # serve hold repair: one HB4 gives twice a BUFx2's delay for 1.4 times its area.
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Port budgets are met this much (ps) early in the ECO stage. Sign-off read
+# its reference register on the rec_ready paths 11.8 ps later than the flow
+# did, and missed setup there by 5.4 ps where the flow had 5.5 ps in hand.
+export ECO_PORT_MARGIN       = 10
 
 # Passes that take out the delay cells whose hold slack on the extracted
 # wires, less their own delay, is above the ECO margin and the guard (ps)
@@ -135,8 +143,13 @@ export HOLD_RECOVERY_GUARD   = 3
 # (ps) are tried as RVT, in batches from the most slack down, and a batch
 # stays only where no slack or total negative slack gets worse with the ECO
 # margins laid on top of the uncertainties.
+# The setup margin of the swaps is wider than the ECO stage's, because
+# sign-off read long, widely loaded nets (rec_ready into the emitter, the
+# lane's out_valid into the landing registers) up to 11 ps slower than the
+# flow's extraction once the swaps had taken them down to 5 ps.
 export VT_RECOVERY_THRESHOLD = 20
 export VT_RECOVERY_BATCH     = 2000
+export VT_RECOVERY_SETUP_MARGIN = 15
 
 # ----------------------------------------------------------------------------
 # Routing

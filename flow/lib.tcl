@@ -46,13 +46,27 @@ proc load_stage {stage {corners {ss ff}}} {
 # also sees the shift paths (hold between neighbours in a chain). Shift mode
 # also times the reset inputs against their clocks' mean arrival, so their
 # hold exception is left out here and hold is repaired on them too.
-proc load_constraints {} {
+#
+# A port margin above 0 adds that much to every maximum port delay, for
+# repair on the routed block: sign-off refers the port budgets to the late
+# arrival of the register nearest the mean, which its own extraction may put
+# later than the flow's choice.
+proc load_constraints {{port_margin 0}} {
     set channel [open $::env(SDC_FILE)]
     set text [read $channel]
     close $channel
     set reset_hold {set_false_path -hold -from [get_ports {rst_n rst_reg_n}]}
     if {[string first $reset_hold $text] < 0} {
         error "constraints: no reset hold exception in $::env(SDC_FILE)"
+    }
+    if {$port_margin > 0} {
+        set pattern {(set_(?:input|output)_delay\s+\{\*\}\$\w+\s+-max\s+)([0-9.]+)}
+        set count [regexp -all $pattern $text]
+        if {$count == 0} {
+            error "constraints: no maximum port delay in $::env(SDC_FILE)"
+        }
+        set text [regsub -all $pattern $text "\\1\[expr {\\2 + $port_margin}\]"]
+        puts "constraints: $count maximum port delays $port_margin ps later for repair"
     }
     uplevel #0 [string map [list $reset_hold {}] $text]
     unset_case_analysis [get_ports scan_en]
