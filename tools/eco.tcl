@@ -12,7 +12,7 @@ source flow/lib.tcl
 load_stage route
 set_layer_parasitics
 set ::clock_tree_built 1
-load_constraints
+load_constraints $::env(ECO_PORT_MARGIN)
 set_dont_use_cells
 
 set eco_drc $stage_dir/drc.rpt
@@ -26,14 +26,14 @@ repair_routed_timing {*}$::env(ECO_OPTIONS) \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
     -hold_args    $::env(LAYOUT_HOLD_ARGS) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -extract_args [list -exact -ext_model_file $::env(RCX_RULES)] \
     -route_args   [list -output_drc $eco_drc]
 unset_dont_touch $port_buffers
 
 # Delay cells that the extracted wires do not need come out again
 # (flow/hold_recovery.tcl), their nets routed anew by the layout tool, and
 # a second repair mends the few ends that the rerouted wires leave short.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
 source flow/hold_recovery.tcl
 for {set pass 1} {$pass <= $::env(HOLD_RECOVERY_PASSES)} {incr pass} {
     set removed [hold_recovery_candidates hold* $::env(ECO_HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD)]
@@ -42,7 +42,7 @@ for {set pass 1} {$pass <= $::env(HOLD_RECOVERY_PASSES)} {incr pass} {
     remove_buffers {*}$removed
     set result [follow_edits -detailed \
         -route_args   [list -output_drc $eco_drc] \
-        -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+        -extract_args [list -exact -ext_model_file $::env(RCX_RULES)]]
     puts "hold recovery pass $pass: [llength $removed] delay cells out, $result"
 }
 
@@ -53,25 +53,28 @@ repair_routed_timing {*}$::env(ECO_OPTIONS) \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
     -hold_args    $::env(LAYOUT_HOLD_ARGS) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -extract_args [list -exact -ext_model_file $::env(RCX_RULES)] \
     -route_args   [list -output_drc $eco_drc]
 unset_dont_touch $port_buffers
 
 # LVT cells with slack go back to RVT on the repaired block's extracted
 # wires (flow/vt_recovery.tcl). The swaps keep outlines and pins, so nothing
 # is routed again.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
 source flow/vt_recovery.tcl
 recover_vt $::env(VT_RECOVERY_THRESHOLD) $::env(VT_RECOVERY_BATCH) \
-    $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+    $::env(VT_RECOVERY_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 # Named edits that the whole sign-off asked for, each with its reason
 source $::env(ECO_EDITS)
 
+# Reports go by the budgets themselves
+load_constraints
+
 check_antennas -report_file $stage_dir/antenna.rpt
 check_placement
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
 set markers [drc_count $eco_drc]
 report_stage [list drc_markers $markers]
 save_stage
