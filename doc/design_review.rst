@@ -265,3 +265,44 @@ finding's test or run is given in the table below.
      - Bench runs ``flush_idle``, ``stalls``, ``regs``, ``reconfig``,
        ``workload``
      - Passed, RTL and netlists.
+
+4. Findings on release 1.0.1
+============================
+
+Release 1.0.1 was rebuilt from a clean checkout and its reports were read
+again. The findings are listed in the table below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - ``make signoff`` from a clean checkout of the release commit rebuilt
+       the final database of the datasheet and passed every check.
+     - None
+     - No fix needed.
+     - Whole sign-off of each release.
+   * - V2
+     - ``make check-clocks`` printed a latency range and skews that took in
+       the SRAM taps and clock gates, named no sinks, disagreed with the
+       datasheet's insertion delay, and failed only on an unread report.
+       The timer of the check had also read no extracted wires.
+     - Moderate
+     - The check sorts the sinks into registers, clock gates, SRAM gates and
+       SRAM clock pins, judges the bars of specification sections 8.1 to 8.3
+       on wires that the timer reads, one corner a session, and prints
+       which sinks and reference each figure counts. Its mean arrival at
+       the registers agrees with section 5.1 of the integration datasheet.
+     - Cases ``clock_skew``, ``sram_tap`` and ``port_gated`` of ``make
+       check-cases``; the clocks step of ``make signoff``.
+   * - V3
+     - The Makefile named a sign-off include that does not exist.
+     - Minor
+     - The comment names ``scripts/signoff.mk``, which ``scripts/ci.mk``
+       includes, and the dead include is gone.
+     - ``make -n signoff-checks``.
