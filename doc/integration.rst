@@ -202,6 +202,36 @@ without a timed edge, so ``clk_reg`` needs no balance against ``clk`` at
 the top level. Its own port budgets (5 ns of its 10 ns period) count from
 its insertion delay in section 5.1, in the same way as those of ``clk``.
 
+5.4 Clock check
+---------------
+
+``make check-clocks`` times the final layout once at SS and once at FF, one
+corner a session, on wires extracted from the routed DEF with the
+platform's layer and via resistances and with the derates of the
+constraints. It follows each clock from its pin and sorts the sinks into
+registers, clock gates, SRAM clock gates and SRAM clock pins. For each
+class it prints the count and the least, mean and greatest arrival, midway
+between early and late and counted from the clock pin, so that its mean
+over the registers is the insertion delay of section 5.1. It also prints
+that mean with the port's driving cell, which is later by the "Driver"
+column of section 5.1. The bars that it judges are given in the table
+below. The clock gates' lead over their registers is printed as
+information only.
+
+==========================================================  ======  ==========
+Bar                                                         Corner  Limit
+==========================================================  ======  ==========
+Launch minus capture arrival on the register paths          SS      20 ps
+Port registers of ``tri_*``, ``rec_*`` and ``reg_*``        SS, FF  30 ps
+from their clock's mean arrival
+SRAM gate lead over the registers' mean early arrival       FF      60 ps
+Plane caches of faces 1 and 2: hold at the macro inputs     FF      0 ps
+==========================================================  ======  ==========
+
+On the layout of release 1.0.1 it reads a mean arrival of 407.9 ps for
+``clk`` at SS and 251.4 ps at FF, within 0.1 ps of section 5.1, and every
+bar holds. The figures of this datasheet are those of release 1.0.1.
+
 6. Resets
 =========
 

@@ -14,3 +14,11 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 7f,2ccce33,final,2.2,0.0,0.8,0,0,149822,25048.2
 9,c0ee5bb,signoff,4.5,0.0,9.9,0,0,149822,25049.0
 10,cb400d1,signoff,4.5,0.0,9.9,0,0,149822,25049.0
+11a,-,eco,-1.7,-5.2,9.1,-,0,149689,25008.9
+11b,d8a97c8,eco,-0.3,-0.5,11.1,-,0,149604,25054.6
+11e,-,eco,-5.2,-12.5,5.1,-,0,141784,24569.3
+11f,-,eco,-4.2,-6.4,5.1,-,0,143708,24737.3
+11g,e71dce9,eco,-0.2,-0.2,5.1,-,0,143102,24732.5
+11h,-,eco,-0.2,-0.2,5.1,-,0,143102,24732.5
+12f,b911833,eco,3.8,0.0,2.9,-,0,142749,24683.9
+12,b911833,signoff,6.7,0.0,2.3,0,0,142749,24683.9

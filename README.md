@@ -11,96 +11,124 @@ clock and a 100 MHz register port.
 
 ![Routed layout](runs/csu_routed.png)
 
-**Status: release 1.0.1, signed off.** `make signoff SIGNOFF_RECORD=1` from
-a clean checkout of commit `cb400d1`, with the locked limits found, ended
-with `SIGNOFF PASS csu: 28 passed` and every own check passed (run 10,
-`runs/09_clock_pin_views.rst`); `signoff/pending` lists nothing. The RTL is
-frozen at commit `33d04b5`, and run 10 rebuilt the layout of release 1.0
-(run 9 of `c0ee5bb`, `runs/08_whole_signoff.rst`) byte for byte. The open
-items are listed below.
+**Status: release 1.0.1 signed off; the 1.1 candidate is not signed
+off.** `make signoff SIGNOFF_RECORD=1` from a clean checkout of the 1.1
+candidate, commit `b911833`, with the locked limits found, ended with
+`SIGNOFF FAIL csu: 27 passed; failed: electrical` (run 12,
+`runs/10_power_area_recovery.rst`). The one failing item is a clock slew
+of 0.350 ns against 0.32 ns at the clock pin of one SRAM clock gate. It is
+listed in `signoff/pending`, with which the same layout reads `SIGNOFF
+OPEN`. The RTL is frozen at commit `33d04b5` and unchanged in the
+candidate, which recovers power and area in the flow alone. Release 1.0.1
+(commit `4e11848`) stays the signed-off release and still rebuilds its own
+layout. The open items are listed below.
 
 ## Targets and results
 
-The figures below come from the whole sign-off run 9 of commit `c0ee5bb`
-and its own checks, unless another run is named; run 10 of commit
-`cb400d1`, on the same layout, gave every one of them again. The runs are
-recorded in `runs/` (`runs/runs.csv`, and `runs/signoff.csv` for runs 9
-and 10, which recorded the same figures). The outline
-is frozen in `flow/outline.tcl` at 356.40 x 179.28 um (63,895 um2), inside
-the locked goal of 63,890 to 63,900 um2.
+The figures below are those of the 1.1 candidate, from the whole sign-off
+run 12 of commit `b911833` and its own checks, unless another run is
+named. Release 1.0.1's figures are in `runs/09_clock_pin_views.rst` and
+beside these in `runs/10_power_area_recovery.rst`, section 4. The runs are recorded in
+`runs/` (`runs/runs.csv`, and `runs/signoff.csv` for the sign-off runs).
+The outline is frozen in `flow/outline.tcl` at 356.40 x 179.28 um
+(63,895 um2), inside the locked goal of 63,890 to 63,900 um2.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 680 ps, WNS >= 0 | +4.5 ps at SS (TT +105.7, FF +121.3) | run 9 |
-| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +9.9 ps at FF and +16.1 ps at SS, both modes | run 9 |
-| Shift mode setup | 10 ns, WNS >= 0 | +515 ps at SS | run 9 |
-| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 9 |
-| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 9 |
-| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 149,822 routed | run 9 |
-| Hold buffers | at least half of run 5's 17,678 gone | 8,670 (51.0% fewer) | flow run 7f and run 9, `runs/07_hold_buffers.rst` |
-| Outline | 2:1, 63% at start, die area 63,890 to 63,900 um2 | 63,895.4 um2; 63.5% at synthesis, 70.0% placed, 71.9% routed | `make check-utilisation`, run 9 |
-| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 9 |
-| SLVT share | at most 25% of cells | 0% (RVT 67.9%, LVT 32.1%) | `make check-vt`, run 9 |
-| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 9 |
-| Coverage | 90% lines and branches | 100% and 100% | run 9 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | runs 9 and 10 |
-| Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles, `clk_reg` on chain 15 | `make check-scan-shift`, run 9 |
-| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 9 |
-| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start`, CI |
-| Equivalence | routed netlist equals RTL | proved | `make check-equiv` on the layout of `c0ee5bb` |
-| Power at TT, workload | measured | 205.1 mW (SRAMs 69.8 mW) | run 9 |
-| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.9%; half rate 57.3% | `make check-power`, run 9 |
-| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 9 |
+| Core clock at SS, setup | 680 ps, WNS >= 0 | +6.7 ps at SS (TT +114.7, FF +138.1) | run 12 |
+| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +2.3 ps at FF and +7.4 ps at SS, both modes | run 12 |
+| Shift mode setup | 10 ns, WNS >= 0 | +517 ps at SS | run 12 |
+| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 12 |
+| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 12 |
+| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 142,749 routed | run 12 |
+| Hold buffers | at most 4,300 (half of 1.0.1's 8,670) | 2,236 | flow of run 12, `runs/10_power_area_recovery.rst` |
+| Outline | 2:1, 63% at start, die area 63,890 to 63,900 um2 | 63,895.4 um2; 63.5% at synthesis, 70.0% placed, 71.3% routed | `make check-utilisation`, run 12 |
+| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 12 |
+| SLVT share | at most 25% of cells | 0% (RVT 84.0%, LVT 16.0%) | `make check-vt`, run 12 |
+| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 12 |
+| Coverage | 90% lines and branches | 100% and 100% | run 12 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | run 12 |
+| Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles | `make check-scan-shift`, run 12 |
+| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 12 |
+| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start`, CI of `b911833` |
+| Equivalence | routed netlist equals RTL | proved | `make check-equiv`, CI of `b911833` |
+| Power at TT, workload | lower than 1.0.1's 205.09 mW | 203.12 mW (SRAMs 69.83 mW) | run 12 |
+| Power at TT, idle | lower than 1.0.1's 29.17 mW | 29.16 mW | run 12 |
+| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.9%; half rate 57.3% | `make check-power`, run 12 |
+| Cell area | lower than 1.0.1's 25,049 um2 | 24,683.9 um2 | run 12 |
+| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 12 |
 
 ## Margins
 
-All from run 9.
+All from run 12.
 
-* Setup at SS: +4.5 ps in `func`, on a lane slope register (TT +105.7 ps,
-  FF +121.3 ps); the flow's own final figure on the same layout is +2.7 ps.
-* Hold at FF: +9.9 ps in `func` and in `shift`, on top of the 8 ps hold
-  uncertainty of the constraints; at SS +16.1 ps in both modes.
+* Setup at SS: +6.7 ps in `func` (TT +114.7 ps, FF +138.1 ps); the flow's own
+  figure after the ECO stage is +3.8 ps.
+* Hold at FF: +2.3 ps in `func` and in `shift`, on top of the 8 ps hold
+  uncertainty; at SS +7.4 ps. This is 7.6 ps less than in 1.0.1, since the
+  hold recovery takes delay cells out down to the flow's 5 ps margin.
 * Half-rate power ratio: 57.3% of the full load with the specification's
   1.2 mW counted for each SRAM active in the load (7 of 17), 59.1% with no
   1.2 mW for any SRAM, and 63.2% with 1.2 mW for every SRAM, as the
   sign-off power figure counts it. The limit of 60% holds for the first two
-  and not for the third.
-* Static IR drop: 2.04% of the supply (14.3 mV) on VSS and 2.04% on VDD,
-  at the triangle-buffer SRAM `u_tri_buffer.g_bank[1]`, with 1.2 mW for
-  each SRAM, against 3%.
+  and not for the third. Against release 1.0.1 the first two readings are
+  lower by 0.02 and 0.01 points and the third is higher by 0.03 points
+  (63.22% against 63.19%), because most of the power taken out of 1.1 came
+  off the lane at full load.
+* Static IR drop: 2.04% of the supply (14.3 mV), with 1.2 mW for each SRAM,
+  against 3%.
 
 ## Closed and open
 
 Closed: the RTL freeze and the locked outline goal; the hold-buffer
-classification and the fixes that took half of them out
-(`runs/07_hold_buffers.rst`); the counter-refresh rule and its bench check
-(mutant 97 caught); reset tests from random initial state in CI; the
-flow-to-sign-off slack correlation (`runs/07_hold_buffers.rst`, section 5);
-the hand-off set with its power report, stand-alone SDCs of both modes and
-the view check; the integration datasheet (`doc/integration.rst`). Since
-release 1.0: the clock insertion delay of the datasheet and the view
-check count from the clock pins, leaving out the port driver's own delay
-(4.7 ps on `clk` and 13.2 ps on `clk_reg` at SS, run 10), and the bench run
-`reg_reset` catches the removed resets of `ctrl_flush` and `count_copy`
-(`runs/09_clock_pin_views.rst`).
+classification and the fixes of release 1.0 (`runs/07_hold_buffers.rst`);
+the counter-refresh rule and its bench check (mutant 97 caught); reset
+tests from random initial state in CI; the flow-to-sign-off slack
+correlation (`runs/07_hold_buffers.rst`, section 5); the hand-off set, the
+view check and the integration datasheet (`doc/integration.rst`); the
+clock-pin insertion delay and the bench run `reg_reset` of release 1.0.1.
+Since release 1.0.1 (`runs/10_power_area_recovery.rst`): the power table
+by group, kind and unit (`make report-power-groups`); port buffers kept out
+of delay-cell sizing; SRAM taps sized in the tree stage, so that both named
+ECO edits are gone; hold repair that pads only the ends that miss, and the
+removal of delay cells that the extracted wires do not need (8,670 hold
+buffers down to 2,236); LVT-to-RVT recovery on the routed block (32.1% LVT
+down to 16.0%); `make check-clocks` judged by sink class against the
+specification's bars; the Makefile's sign-off include comment.
 
 Open:
 
+* Half-rate power ratio with 1.2 mW for every SRAM: 63.22% against
+  63.19% in release 1.0.1 and the aim of 60%. The other two readings are
+  no worse than in 1.0.1. The top-level landing-record select takes
+  8.1 mW at both loads; gating it would need an RTL change, which was not
+  tried (`runs/10_power_area_recovery.rst`, section 2.6).
+* Idle power is 29.16 mW against 29.17 mW in 1.0.1. The clock floor and
+  the SRAM figure make nearly all of it, and the larger SRAM taps add
+  0.04 mW.
+* `make check-clocks` fails on one SRAM gate: `g_face[5].u_cache.u_ram_a`
+  leads the register tree by 49.5 ps at FF against the 60 ps of
+  specification 8.3, with its tap at the largest size of the tree stage.
+  Sign-off's hold check passes at its macro inputs. It stands in
+  `signoff/pending` as `check-clocks`.
+* Clock slew at `g_face[5].u_cache.u_ram_a.u_clock_gate.u_icg/CLK`:
+  0.350 ns at SS against 0.32 ns, the one failing item of run 12. The
+  tree stage placed that gate's SRAM tap beside the driver of the level it
+  climbed to, 257 um from the gate. The tap search needs a bound on the
+  wire it leaves, or a repeater, before the next whole sign-off.
 * Mutants 102 and 109 survive in sign-off. The lane's clock-enable rule is
   asserted in `rtl/csu_lane.sv` and the assertion fails on both mutants in
   RTL simulation, but sign-off simulates netlists written without
   assertions, where the mutants change only the clocking of the stage-27
   and stage-28 carry registers and no port. Mutants 17, 27 and 91 are equal
   to the design (`runs/06_whole_signoff.rst`, section 5).
-* Known weaknesses of the bench: a register reset alone cannot show a
-  missing reset of `count_copy` at the ports (the core's next snapshot
-  refreshes the copies first), so only `reg_reset` with the core held in
-  reset catches it; the bench's own bit
+* Known weaknesses of the bench, which is locked: a register reset alone
+  cannot show a missing reset of `count_copy` at the ports, so only
+  `reg_reset` with the core held in reset catches it; the bench's own bit
   and integer variables are not randomised by the random-start runs; the
   behavioural stand-in `tests/bench/csu_stub.sv` fails bench runs `regs`,
-  `oneface` and `mixed_guard`, so those runs are not shown to pass on a
-  model other than the RTL; the lane assertion and the counter check were
-  seen failing only on scratch copies of the RTL.
+  `oneface` and `mixed_guard`; the lane assertion and the counter check
+  were seen failing only on scratch copies of the RTL.
 * Hand-off views: the stand-alone SDCs are exact only for setup at SS and
   hold at FF; the views' clock-to-output arcs carry no derate (the view
   check applies 0.95 and 1.05); the view writer drops exceptions given with
@@ -108,15 +136,37 @@ Open:
 * The SRAM views are typical only, so paths into and out of the macros are
   estimates at SS and FF, and the SRAM power is the Liberty figure plus
   1.2 mW.
-* `make` runs the three power runs (about 19 minutes) after every layout
-  change, and fails when a power ratio fails.
+* The ECO stage takes about 10 minutes with the recoveries, and `make` runs
+  the three power runs (about 19 minutes) after every layout change.
+
+## Release 1.1 candidate
+
+Commit `b911833` is the candidate for release 1.1. The whole sign-off run
+12 was made from a clean checkout of it; the commits after `b911833`
+change only records, documents and `signoff/pending`.
+
+* Changes from release 1.0.1: power and area recovery in the flow alone,
+  with the RTL, constraints, bench and margins unchanged
+  (`runs/10_power_area_recovery.rst`, which gives the table before and
+  after). Cells 149,822 to 142,749, cell area 25,049.0 to 24,683.9 um2,
+  hold buffers 8,670 to 2,236, LVT cells 32.1% to 16.0%, power at TT
+  205.09 to 203.12 mW at full load, 29.17 to 29.16 mW idle and 129.60 to
+  128.42 mW at half rate.
+* Hand-off set: as in 1.0.1, written by `make` into `build/handoff/` from
+  the 1.1 layout.
+* Sign-off: run 12, `SIGNOFF FAIL csu: 27 passed; failed: electrical`, figures
+  in `runs/signoff.csv`. Release 1.1 is therefore not declared; the items
+  above stand open.
+* Open: the items under "Open" above.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that adds this section. Its design, flow and
-bench files are those of commit `cb400d1`, from a clean checkout of which
-the whole sign-off run 10 passed; the commits after `cb400d1` change only
-records and documents.
+Release 1.0.1 is commit `4e11848`. Its design, flow and bench files are
+those of commit `cb400d1`, from a clean checkout of which the whole
+sign-off run 10 passed; the commits after `cb400d1` change only records
+and documents. `make` on a checkout of `4e11848` with the locked files in
+place rebuilt the final database of run 10, sha256 `af99e93fca972b82...`,
+on the machine of release 1.1.
 
 * Changes from release 1.0 (the commit that added its section, whose
   design was signed off in run 9 of `c0ee5bb`): the hand-off views stage
@@ -172,10 +222,12 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 | `make ci` | the test command: RTL checks, flow through routing and the ECO, equivalence of the routed netlist, early sign-off, floorplan checks |
 | `make` | every stage to GDS and the hand-off views in `build/handoff/` |
 | `make signoff` | the above, then the whole sign-off and the own checks (`SIGNOFF_RECORD=1` records the figures) |
+| `make report-power-groups` | power by group, kind and unit at the three loads, from the sign-off power runs |
 | `tests/bench/run.sh` | the testbench runs in Verilator |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
-clean clone of commit `2b1d97e` (the design, flow and bench files of
-`cb400d1`), with an empty home folder, it took 43 minutes and closed with
-8 passed, 0 failed, the random-start step among them. The later commits
-change only records and documents.
+clean clone of commit `b911833` (the design, flow and bench files of
+release 1.1), with an empty home folder, it took 52 minutes and closed with
+8 passed, 0 failed; its slack step read +6.7 ps of setup at SS and +2.3 ps
+of hold at FF on the ECO stage's layout. The later commits change only
+records, documents and `signoff/pending`.
