@@ -451,9 +451,14 @@ clock gate therefore takes its clock from a tap higher on its branch of the
 tree, chosen to lead the register tree by at least 60 ps of early arrival
 at FF and by about 1.6 times as much at SS. A tap that falls short of the
 lead after placement is sized up, from ``BUFx4`` through ``BUFx8`` to
-``BUFx12``. Where a branch ends too close to the gate for that lead (the
-plane caches of faces 1 and 2), hold buffers at the macro inputs make up
-the rest. The write and address paths give
+``BUFx12``. A tap stands by its level's driver, which can lie far from
+the gate: a tap net longer than 150 um from tap to gate (x plus y) is cut
+into equal pieces by ``BUFx12`` repeaters placed outside the macros, since
+in sign-off run 12 one tap wire of 257 um gave its gate's clock pin 0.350
+ns of slew at SS, over the 0.32 ns limit, and 11 ps less lead at FF than
+the placement estimate showed. Where a branch ends too close to the gate
+for that lead (the plane caches of faces 1 and 2), hold buffers at the
+macro inputs make up the rest. The write and address paths give
 that time from more than 235 ps of setup slack at SS, and the read paths
 into the emitter gain it.
 

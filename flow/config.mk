@@ -109,6 +109,10 @@ export SRAM_CLOCK_TAP     = BUFx4_ASAP7_75t_L
 # Sizes that a tap short of the lead steps through, smallest first
 export SRAM_CLOCK_TAP_SIZES = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_TAP_DELAY = 25
+# A tap net longer than this (um, Manhattan from tap to gate) gets evenly
+# spaced repeaters, so that no piece of it is longer
+export SRAM_CLOCK_TAP_REACH = 150
+export SRAM_CLOCK_REPEATER  = BUFx12_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Timing repair

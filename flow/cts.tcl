@@ -126,8 +126,73 @@ foreach gate [lsort -unique $sram_gates] {
     }
     lappend advanced $gate $start
 }
+
+# A tap sits by its level's driver, which can be far from the gate: in run
+# 12 one sat 257 um away, and its wire gave the gate's clock pin 0.350 ns of
+# slew at SS against the 0.32 ns limit, and 11 ps less lead at FF than the
+# placement estimate. A tap net longer than SRAM_CLOCK_TAP_REACH gets
+# repeaters evenly along the way, each outside the macros, so that no piece
+# of the wire is longer than the reach.
+set macro_boxes {}
+foreach inst [macro_instances fake*] {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc outside_macros {x y boxes margin} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 - $margin || $x >= $x1 + $margin || $y <= $y0 - $margin || $y >= $y1 + $margin} continue
+        set moves [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+                        [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]]
+        set best [lindex [lsort -real -index 0 [lmap move $moves {
+            list [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}] {*}$move
+        }]] 0]
+        lassign $best - x y
+    }
+    list $x $y
+}
+set repeater_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_REPEATER)]
+set reach [expr {round($::env(SRAM_CLOCK_TAP_REACH) * $unit)}]
+set repeaters 0
+foreach {gate start} $advanced {
+    set clock_pin [$gate findITerm CLK]
+    set tap_net [$clock_pin getNet]
+    set tap [[net_driver $tap_net] getInst]
+    lassign [$tap getLocation] x0 y0
+    lassign [$gate getLocation] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set pieces [expr {int(ceil(double($length) / $reach))}]
+    set net $tap_net
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+        set x [expr {round($x0 + ($x1 - $x0) * double($piece) / $pieces)}]
+        set y [expr {round($y0 + ($y1 - $y0) * double($piece) / $pieces)}]
+        lassign [outside_macros $x $y $macro_boxes [expr {round(2.0 * $unit)}]] x y
+        set name "[$tap getName]_r$piece"
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        set next [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+        $next setSigType CLOCK
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $next
+        $clock_pin disconnect
+        $clock_pin connect $next
+        set net $next
+        incr repeaters
+    }
+}
+puts "sram clock repeaters: $repeaters"
 detailed_placement
 estimate_parasitics -placement
+
+# The tap of a gate: the driver of its clock, behind any repeaters
+proc sram_tap {gate} {
+    set tap [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+    while {[regexp {_r\d+$} [$tap getName]]} {
+        set tap [[net_driver [[$tap findITerm A] getNet]] getInst]
+    }
+    return $tap
+}
 
 proc sram_lead {gate start} {
     expr {$start - [early_arrival [$gate findITerm CLK]]}
@@ -141,7 +206,7 @@ foreach round [lrange $tap_sizes 1 end] {
     set resized 0
     foreach {gate start} $advanced {
         if {[sram_lead $gate $start] >= $::env(SRAM_CLOCK_ADVANCE)} continue
-        set tap [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+        set tap [sram_tap $gate]
         set size [lsearch -exact $tap_sizes [[$tap getMaster] getName]]
         if {$size < 0 || $size + 1 >= [llength $tap_sizes]} continue
         $tap swapMaster [[ord::get_db] findMaster [lindex $tap_sizes [expr {$size + 1}]]]
@@ -154,7 +219,7 @@ foreach round [lrange $tap_sizes 1 end] {
 
 set report {}
 foreach {gate start} $advanced {
-    set tap [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+    set tap [sram_tap $gate]
     lappend report [format "%s %.1f %s" [$gate getName] [sram_lead $gate $start] [[$tap getMaster] getName]]
 }
 puts "sram clock advance (ps): [join $report {, }]"
