@@ -17,14 +17,12 @@ clocks at 10 ns. The ports and their behaviour are given in the interface
 guide (``doc/interface.rst``), and the function in the specification
 (``doc/specification.rst``).
 
-The figures of this datasheet come from the layout of commit ``c0ee5bb``,
-on which the whole sign-off run 9 passed. Figures marked (H) were written by
-``make handoff-figures`` into ``build/handoff/figures.txt``, from a build of
-commit ``ba101dd`` (the design files of ``c0ee5bb``, with the clock
-arrivals of the views counted from the clock pins) whose final DEF is the
-same, byte for byte, as that of run 9 (the routed database's sha256 begins
-``af99e93fca972b82``), and whose power at the three loads equals that of
-run 9. Other figures name their run. Every (H) figure must be taken again
+The figures of this datasheet are those of release 1.1, the layout of
+commit ``56d00d2``, on which the whole sign-off run 13 passed. Figures
+marked (H) were written by ``make handoff-figures`` into
+``build/handoff/figures.txt``, from the build of run 13 itself (the routed
+database's sha256 begins ``36a98d03dae9392d``). Other figures name their
+run. Every (H) figure must be taken again
 from a new ``figures.txt`` after any change of the layout.
 
 2. Outline and Pins
@@ -84,8 +82,8 @@ top-level grid must connect to each of them from M8.
 -----------
 
 The static drop of the block at the workload's power, with every strap of
-M7 fed, is 2.04% (14.3 mV) on VDD and on VSS (run 9, with 1.2 mW added for
-each SRAM). The chip's budget is 3% of the supply on each rail, so the block
+M7 fed, is 2.04% (14.3 mV) on VDD and on VSS (run 13, with 1.2 mW added
+for each SRAM). The chip's budget is 3% of the supply on each rail, so the block
 takes 2.04 points of it and leaves 0.96 points, or 6.7 mV at 0.7 V, for the
 drop from the bumps to the M7 straps. The sign-off IR check, run again on
 the workload load for this datasheet, gave 2.04% (14.3 mV) on both rails
@@ -127,12 +125,12 @@ delays, and that the hand-off SDCs carry as numbers (section 10).
 ===========  ======  ===============  ================  ======  =================
 Clock        Corner  Mean arrival ps  Reference ps      Driver  Sign-off ref. ps
 ===========  ======  ===============  ================  ======  =================
-``clk``      SS      407.94           379.00 to 436.89  4.71    382.91 to 442.38
-``clk``      TT      308.20           286.86 to 329.55  3.11    289.52 to 333.10
-``clk``      FF      251.42           234.43 to 268.41  2.44    236.57 to 271.15
-``clk_reg``  SS      192.72           178.76 to 206.68  13.18   191.29 to 220.51
-``clk_reg``  TT      142.73           132.01 to 152.97  7.60    139.34 to 160.85
-``clk_reg``  FF      114.01           105.82 to 122.19  5.31    110.89 to 127.75
+``clk``      SS      405.36           376.77 to 433.94  4.56    380.56 to 439.29
+``clk``      TT      305.87           285.13 to 326.61  3.02    287.71 to 330.07
+``clk``      FF      249.26           230.76 to 267.75  2.37    232.83 to 270.43
+``clk_reg``  SS      193.24           179.26 to 207.23  13.30   191.92 to 221.17
+``clk_reg``  TT      143.10           132.52 to 153.52  7.66    139.91 to 161.45
+``clk_reg``  FF      114.29           106.12 to 122.46  5.35    111.21 to 128.05
 ===========  ======  ===============  ================  ======  =================
 
 The Liberty views also carry the spread of each tree, as the
@@ -163,14 +161,14 @@ on those. The margins bound s for each port group.
 ==========  ======  ===========  ==========  ============  ===========
 Ports       Corner  Input setup  Input hold  Output setup  Output hold
 ==========  ======  ===========  ==========  ============  ===========
-``tri_*``   SS      +41.4        +77.9       +100.2        +143.2
-``tri_*``   FF      +206.3       +35.5       +239.6        +64.0
-``rec_*``   SS      +51.0        +77.6       +51.5         +99.4
-``rec_*``   FF      +175.4       +45.0       +205.2        +41.1
-``reg_*``   SS      +4769.5      +49.4       +4583.8       +120.9
-``reg_*``   FF      +4884.6      +18.5       +4795.3       +52.8
-``scan_*``  SS      +53.7        +46.2       +52.3         +114.4
-``scan_*``  FF      +193.4       +24.7       +174.3        +48.4
+``tri_*``   SS      +64.2        +74.4       +50.4         +195.7
+``tri_*``   FF      +221.3       +29.4       +221.9        +79.5
+``rec_*``   SS      +56.1        +94.7       +42.0         +81.9
+``rec_*``   FF      +174.0       +56.3       +207.9        +31.6
+``reg_*``   SS      +4826.6      +39.2       +4598.7       +104.6
+``reg_*``   FF      +4906.1      +15.0       +4801.7       +45.4
+``scan_*``  SS      +73.6        +39.9       +32.3         +94.9
+``scan_*``  FF      +198.0       +19.1       +167.4        +40.5
 ==========  ======  ===========  ==========  ============  ===========
 
 The budgets are 270 ps on ``tri_*``, 300 ps on ``rec_*``, 5 ns on
@@ -184,7 +182,7 @@ These margins count from the mean arrival, as the budgets do. Sign-off
 counts the port delays from the reference register of section 5.1, with its
 late arrival for setup and its early one for hold (last column, where the
 driver's delay reaches the reference and the other registers alike), so its
-port slacks are smaller by up to 30 ps at SS and 17 ps at FF.
+port slacks are smaller by up to 29 ps at SS and 19 ps at FF.
 
 Up to commit ``cbdecde`` the table of section 5.1 and these margins counted
 the arrivals with the driver on the clock pin, so L stood too late by the
@@ -228,9 +226,11 @@ SRAM gate lead over the registers' mean early arrival       FF      60 ps
 Plane caches of faces 1 and 2: hold at the macro inputs     FF      0 ps
 ==========================================================  ======  ==========
 
-On the layout of release 1.0.1 it reads a mean arrival of 407.9 ps for
-``clk`` at SS and 251.4 ps at FF, within 0.1 ps of section 5.1, and every
-bar holds. The figures of this datasheet are those of release 1.0.1.
+On the layout of release 1.1 (run 13) it reads a mean arrival of
+405.3 ps for ``clk`` at SS and 249.3 ps at FF, within 0.1 ps of section
+5.1, and every bar holds. The SRAM gates lead the registers by 52.9 to
+105.0 ps at FF, the four gates of faces 1 and 2 by 52.9 to 63.2 ps with
+hold at their macro inputs +20.5 ps or more.
 
 6. Resets
 =========
@@ -271,7 +271,8 @@ run at 10 ns, so a full load of the longest chain takes 2,470 cycles, or
 24.7 us. Every port of ``shift`` mode has a budget of 5 ns, half of the
 period, counted from the mean arrival of its clock. ``scan_en`` and
 ``test_mode`` are 0 in ``func`` mode. Run 9 shifted a pattern through all
-16 chains of the routed netlist in 4,972 cycles without a wrong bit.
+16 chains of the routed netlist in 4,972 cycles without a wrong bit, and
+so did run 13.
 
 8. Power
 ========
@@ -284,14 +285,15 @@ triangle every other cycle, each reaching one face). The specification
 counts 1.2 mW for each SRAM that is active in a load, while the sign-off
 figure adds it for all 17 in every load. The table below gives both totals
 (H). Glitch power is left out, because the activity comes from a simulation
-without cell delays. Run 9 gave the same figures on the same layout.
+without cell delays. The sign-off power checks of run 13 gave the same
+figures on the same layout.
 
 ==========  =================  ============  ========  ========  ===========  ==========
 Load        Window ns          Active SRAMs  Cells mW  SRAMs mW  Sign-off mW  Counted mW
 ==========  =================  ============  ========  ========  ===========  ==========
-Full        411.7 to 1,947.9   17 of 17      135.28    69.81     205.09       205.09
-Idle        793.1 to 2,832.9   0 of 17       6.58      22.59     29.17        8.77
-Half rate   213.9 to 756.5     7 of 17       79.18     50.41     129.60       117.60
+Full        411.7 to 1,947.9   17 of 17      133.06    69.83     202.89       202.89
+Idle        793.1 to 2,832.9   0 of 17       6.58      22.59     29.18        8.78
+Half rate   213.9 to 756.5     7 of 17       77.86     50.42     128.28       116.28
 ==========  =================  ============  ========  ========  ===========  ==========
 
 The idle cells take 4.9% of the full load's cell power (at most 15%), and

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==============================================
-Runs 11 and 12: Power and Area Recovery
+Runs 11 to 13: Power and Area Recovery
 ==============================================
 
 1. Where the power goes in release 1.0.1
@@ -155,7 +155,32 @@ Placement aims at 0 ps of setup slack again. At 5 ps the tree builder made
 2,656 clock buffers in place of 1,694 (flow run 11g), and the clock
 network took 23.41 mW at full load in place of 21.26 mW.
 
-2.6 Not done
+2.6 SRAM tap wires
+------------------
+
+Sign-off run 12 failed on one clock pin (section 4): the tap of
+``g_face[5].u_cache.u_ram_a`` stood by the driver of the tree's second
+level and drove 257 um of wire to the gate. The tree stage now cuts each
+tap net longer than 150 um (x plus y, ``SRAM_CLOCK_TAP_REACH``) into equal
+pieces with ``BUFx12`` repeaters, each moved out of any macro that its
+point falls in, and sizes the tap itself as before. On the placement of
+run 12 this put one repeater on that gate's net and one on each of the
+four gates of faces 1 and 2, whose taps stood 168 to 182 um away (flow run
+13a). Judged on the routed layout of 13a:
+
+* the gate of face 5 ``u_ram_a`` leads the registers by 82.3 ps at FF, in
+  place of 49.5 ps, and ``make check-clocks`` passes at SS and FF;
+* the four gates of faces 1 and 2 lead by 52.9 to 63.2 ps at FF, in place
+  of 58.5 to 70.7 ps, with hold at their macro inputs +20.5 to +31.8 ps
+  (specification 8.3 lets hold buffers make up their lead);
+* sign-off's ``electrical`` check passes, and its ``slack`` check reads
+  +6.8 ps of setup at SS and +2.4 ps of hold at FF.
+
+A reach of 200 um put in the one repeater of face 5 alone (flow run 13b).
+Its tree stage then ended at -14.8 ps of setup on lane paths where 13a
+read +1.9 ps, and its ECO stage at -6.0 ps, so 13a was taken.
+
+2.7 Not done
 ------------
 
 * RTL changes for activity. The row that hardly scales is the top-level
@@ -165,7 +190,7 @@ network took 23.41 mW at full load in place of 21.26 mW.
   coverage, mutants and the routed proof run again; it was not tried in
   this release.
 * The lane's stage gates were not moved or paired, since the two causes
-  above took the hold buffers under the aim.
+  of section 2.3 took the hold buffers under the aim.
 
 3. Flow runs
 ============
@@ -189,6 +214,8 @@ Run     Change                                              Hold     Cells    Ar
 11g     11e, setup margin 5 ps from placement on            1,882    143,102  24,732.5   -0.2   +5.1
 11h     11g, port margin 10 ps, exact extraction            1,882    143,102  24,732.5   -0.2   +5.1
 12      11h, placement at 0 ps, Vt margin 15 ps             2,236    142,749  24,683.9   +3.8   +2.9
+13a     12, repeaters on SRAM tap nets over 150 um          2,438    142,930  24,680.6   +4.2   +5.1
+13b     12, repeaters on SRAM tap nets over 200 um          2,480    142,881  24,648.8   -6.0   +5.1
 ======  ==================================================  =======  =======  =========  =====  ====
 
 In 11c the tree stage put in 4,592 hold buffers with HB2 to HB4 and 4,575
@@ -232,52 +259,93 @@ the tree (net ``clknet_2_0_0_clk``) and was placed beside that level's
 driver at (156.7, 21.9) um, while the gate stands at (306.7, 128.8) um by
 its macro. The ``BUFx12`` tap drives 257 um of wire, hence the slew and the
 late gate. The tap search of the tree stage bounds the lead but not the
-wire that the tap leaves, and that bound, or a repeater on the tap's net,
-is the next fix. Both items stand in ``signoff/pending``, so that a run of
-the same layout reads ``SIGNOFF OPEN``. Release 1.1 is not declared, and
-release 1.0.1 stays the signed-off release.
+wire that the tap leaves; the repeaters of section 2.6 answer it. Both
+items stood in ``signoff/pending`` until that fix, and release 1.1 was not
+declared on run 12.
 
-The table below compares release 1.0.1 (run 10) with the 1.1 candidate
-(run 12). Power is at TT, in mW, from the sign-off power run of each load and
-``make report-power-groups``.
+Section 5 compares release 1.0.1 (run 10) with the 1.1 candidate (run 12)
+and with release 1.1 (run 13).
 
-===============================  ===========  ===========
-Figure                           1.0.1        1.1
-===============================  ===========  ===========
-Cells                            149,822      142,749
-Cell area um2                    25,049.0     24,683.9
-Hold buffers                     8,670        2,236
-LVT cells                        48,037       22,840
-LVT share                        32.1%        16.0%
-SLVT share                       0%           0%
-Full load, sign-off figure       205.09       203.12
-Idle, sign-off figure            29.17        29.16
-Half rate, sign-off figure       129.60       128.42
-Full load, clock network         57.58        57.55
-Full load, hold buffers          1.72         0.45
-Full load, lane logic            33.71        32.75
-Full load, top level             7.83         8.12
-Full load, SRAMs (Liberty)       49.41        49.43
-Leakage, idle                    2.285        2.254
-Half rate, counted (7 SRAMs)     57.34%       57.32%
-Half rate, no SRAM figure        59.123%      59.116%
-Half rate, every SRAM            63.19%       63.22%
-Idle cells of full load          4.8%         4.9%
-Setup at SS                      +4.5 ps      +6.7 ps
-Hold at FF                       +9.9 ps      +2.3 ps
-IR drop                          2.04%        2.04%
-===============================  ===========  ===========
+5. Sign-off Run 13: Release 1.1
+===============================
 
-The clock network row counts the tree buffers, gates, taps and flop clock
-pins. The half-rate ratio counted with 1.2 mW for every SRAM is 0.03 points
-higher than in 1.0.1, because the power taken out came mostly off the lane
-and its hold buffers at full load, which the half-rate load runs about half
-as often. The aim of 60% on that reading is missed by 3.2 points; the rows
-that hold it up are the SRAM figure of 20.4 mW in both loads, the idle
-floor of 8.8 mW, and the top-level select, which takes 8.1 mW at both loads
-(section 2.6).
+Commit ``56d00d2`` holds the flow of run 12 with the tap repeaters of
+section 2.6. A clean clone of it, with the locked limits found, an empty
+home folder and an empty build folder, went through ``make signoff
+SIGNOFF_RECORD=1`` (run 13). The flow rebuilt flow run 13a's ECO layout
+byte for byte. The tree stage's layout held 2,466 instances named
+``hold*`` and global routing's 2,474; in the ECO stage the routed repairs
+put in 283 in three rounds and the hold recovery took 317 out in two
+passes, and the final layout holds 2,438. The Vt recovery swapped 23,872 of 38,292 candidates to RVT.
+The flow read +4.2 ps of setup and +5.1 ps of hold after the ECO stage.
+Sign-off took 5,148 s at ``-j 3`` and ended:
 
-5. Not checked
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1582 s
+   PASS  slack        36 of 36 items passed, 1594 s
+   PASS  mutants      3 of 3 items passed, 5130 s
+   SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 11 own checks passed, ``check-clocks`` among them. ``make
+handoff-figures`` and ``make report-power-groups`` were run on the same
+build. ``.ci/run`` on a clean clone of ``56d00d2`` with an empty home
+folder closed with 8 passed, 0 failed in 2,604 s.
+
+The table below compares release 1.0.1 (run 10), the 1.1 candidate
+(run 12) and release 1.1 (run 13). Power is at TT, in mW, from the
+sign-off power run of each load and ``make report-power-groups``.
+
+===============================  ===========  ===========  ===========
+Figure                           1.0.1        Run 12       1.1
+===============================  ===========  ===========  ===========
+Cells                            149,822      142,749      142,930
+Cell area um2                    25,049.0     24,683.9     24,680.6
+Hold buffers                     8,670        2,236        2,438
+LVT cells                        48,037       22,840       22,298
+LVT share                        32.1%        16.0%        15.6%
+SLVT share                       0%           0%           0%
+Full load, sign-off figure       205.09       203.12       202.89
+Idle, sign-off figure            29.168       29.158       29.175
+Half rate, sign-off figure       129.60       128.42       128.28
+Full load, clock network         57.58        57.55        57.56
+Full load, SRAM clock taps       0.487        0.524        0.546
+Full load, hold buffers          1.72         0.45         0.48
+Full load, lane logic            33.71        32.75        32.41
+Full load, top level             7.83         8.12         8.11
+Full load, SRAMs (Liberty)       49.41        49.43        49.43
+Idle, cells                      8.767        8.758        8.775
+Leakage, idle                    2.285        2.254        2.254
+Half rate, counted (7 SRAMs)     57.34%       57.32%       57.31%
+Half rate, no SRAM figure        59.123%      59.117%      59.118%
+Half rate, every SRAM            63.189%      63.223%      63.228%
+Idle cells of full load          4.8%         4.9%         4.9%
+Setup at SS                      +4.5 ps      +6.7 ps      +6.8 ps
+Hold at FF                       +9.9 ps      +2.3 ps      +2.4 ps
+IR drop                          2.04%        2.04%        2.04%
+Sign-off                         PASS         FAIL         PASS
+===============================  ===========  ===========  ===========
+
+The clock network row counts the tree buffers, gates, SRAM taps and
+repeaters, and flop clock pins. Against release 1.0.1, release 1.1 meets
+the targets of cells, cell area, full-load power, hold buffers, SLVT share,
+gated flops, IR drop and slack, and misses two by small amounts:
+
+* Idle power is 0.007 mW higher (29.175 against 29.168 mW). Leakage at idle
+  fell by 0.031 mW, but the SRAM clock taps take 0.059 mW more: the taps
+  sized up in the tree stage (0.037 mW, run 12) and the five tap
+  repeaters (0.022 mW). Both toggle at every edge in every load, since the
+  SRAM clock gates stand behind them.
+* The half-rate ratio with 1.2 mW for every SRAM is 0.04 points higher
+  (63.228% against 63.189%), because the power taken out came mostly off
+  the lane and its hold buffers at full load, which the half-rate load
+  runs about half as often, and the taps add the same power to every load.
+  The other two readings are no worse than in 1.0.1. The aim of 60% on
+  that reading is missed by 3.2 points; the rows that hold it up are the
+  SRAM figure of 20.4 mW in both loads, the idle floor of 8.8 mW, and the
+  top-level select, which takes 8.1 mW at both loads (section 2.7).
+
+6. Not checked
 ==============
 
 * The hold-buffer classification of ``make report-hold-buffers`` was not

@@ -24,3 +24,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 12,b911833,signoff,6.7,0.0,2.3,0,0,142749,24683.9
 13a,d820ce6,eco,4.2,0.0,5.1,-,0,142930,24680.6
 13b,-,eco,-6.0,-15.3,5.1,-,0,142881,24648.8
+13,56d00d2,signoff,6.8,0.0,2.4,0,0,142930,24680.6

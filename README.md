@@ -11,70 +11,67 @@ clock and a 100 MHz register port.
 
 ![Routed layout](runs/csu_routed.png)
 
-**Status: release 1.0.1 signed off; the 1.1 candidate is not signed
-off.** `make signoff SIGNOFF_RECORD=1` from a clean checkout of the 1.1
-candidate, commit `b911833`, with the locked limits found, ended with
-`SIGNOFF FAIL csu: 27 passed; failed: electrical` (run 12,
-`runs/10_power_area_recovery.rst`). The one failing item is a clock slew
-of 0.350 ns against 0.32 ns at the clock pin of one SRAM clock gate. It is
-listed in `signoff/pending`, with which the same layout reads `SIGNOFF
-OPEN`. The RTL is frozen at commit `33d04b5` and unchanged in the
-candidate, which recovers power and area in the flow alone. Release 1.0.1
-(commit `4e11848`) stays the signed-off release and still rebuilds its own
-layout. The open items are listed below.
+**Status: release 1.1 signed off.** `make signoff SIGNOFF_RECORD=1` from
+a clean checkout of the release commit `56d00d2`, with the locked limits
+found and an empty home folder, ended with `SIGNOFF PASS csu: 28 passed`
+and 11 own checks passed (run 13, `runs/10_power_area_recovery.rst`,
+section 5). The RTL is frozen at commit `33d04b5` and unchanged in 1.1,
+which recovers power and area in the flow alone. Release 1.0.1 (commit
+`4e11848`) is kept and still rebuilds its own layout. Two targets of 1.1
+are missed by small amounts, and the open items are listed below.
 
 ## Targets and results
 
-The figures below are those of the 1.1 candidate, from the whole sign-off
-run 12 of commit `b911833` and its own checks, unless another run is
+The figures below are those of release 1.1, from the whole sign-off
+run 13 of commit `56d00d2` and its own checks, unless another run is
 named. Release 1.0.1's figures are in `runs/09_clock_pin_views.rst` and
-beside these in `runs/10_power_area_recovery.rst`, section 4. The runs are recorded in
+beside these in `runs/10_power_area_recovery.rst`, section 5. The runs are recorded in
 `runs/` (`runs/runs.csv`, and `runs/signoff.csv` for the sign-off runs).
 The outline is frozen in `flow/outline.tcl` at 356.40 x 179.28 um
 (63,895 um2), inside the locked goal of 63,890 to 63,900 um2.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 680 ps, WNS >= 0 | +6.7 ps at SS (TT +114.7, FF +138.1) | run 12 |
-| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +2.3 ps at FF and +7.4 ps at SS, both modes | run 12 |
-| Shift mode setup | 10 ns, WNS >= 0 | +517 ps at SS | run 12 |
-| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 12 |
-| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 12 |
-| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 142,749 routed | run 12 |
-| Hold buffers | at most 4,300 (half of 1.0.1's 8,670) | 2,236 | flow of run 12, `runs/10_power_area_recovery.rst` |
-| Outline | 2:1, 63% at start, die area 63,890 to 63,900 um2 | 63,895.4 um2; 63.5% at synthesis, 70.0% placed, 71.3% routed | `make check-utilisation`, run 12 |
-| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 12 |
-| SLVT share | at most 25% of cells | 0% (RVT 84.0%, LVT 16.0%) | `make check-vt`, run 12 |
-| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 12 |
-| Coverage | 90% lines and branches | 100% and 100% | run 12 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | run 12 |
-| Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles | `make check-scan-shift`, run 12 |
-| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 12 |
-| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start`, CI of `b911833` |
-| Equivalence | routed netlist equals RTL | proved | `make check-equiv`, CI of `b911833` |
-| Power at TT, workload | lower than 1.0.1's 205.09 mW | 203.12 mW (SRAMs 69.83 mW) | run 12 |
-| Power at TT, idle | lower than 1.0.1's 29.17 mW | 29.16 mW | run 12 |
-| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.9%; half rate 57.3% | `make check-power`, run 12 |
-| Cell area | lower than 1.0.1's 25,049 um2 | 24,683.9 um2 | run 12 |
-| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 12 |
+| Core clock at SS, setup | 680 ps, WNS >= 0 | +6.8 ps at SS (TT +106.8, FF +153.6) | run 13 |
+| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +2.4 ps at FF and +4.2 ps at SS, both modes | run 13 |
+| Shift mode setup | 10 ns, WNS >= 0 | +518 ps at SS | run 13 |
+| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 13 |
+| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 13 |
+| Size | planned 85,000 cells, limit 170,000 | 121,242 synthesised, 142,930 routed | run 13 |
+| Hold buffers | at most 4,300 (half of 1.0.1's 8,670) | 2,438 | flow of run 13, `runs/10_power_area_recovery.rst` |
+| Outline | 2:1, 63% at start, die area 63,890 to 63,900 um2 | 63,895.4 um2; 63.5% at synthesis, 70.0% placed, 71.3% routed | `make check-utilisation`, run 13 |
+| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 13 |
+| SLVT share | at most 25% of cells | 0% (RVT 84.4%, LVT 15.6%) | `make check-vt`, run 13 |
+| Clock-gated flops | at least 90% | 95.7% of 37,400 | `make check-gating`, run 13 |
+| Coverage | 90% lines and branches | 100% and 100% | run 13 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | run 13 |
+| Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles | `make check-scan-shift`, run 13 |
+| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 13 |
+| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start`, CI of `56d00d2` |
+| Equivalence | routed netlist equals RTL | proved | `make check-equiv`, CI of `56d00d2` |
+| Power at TT, workload | lower than 1.0.1's 205.09 mW | 202.89 mW (SRAMs 69.83 mW) | run 13 |
+| Power at TT, idle | lower than 1.0.1's 29.17 mW | 29.18 mW (29.175 against 29.168): missed by 0.007 mW | run 13 |
+| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 4.9%; half rate 57.3% | `make check-power`, run 13 |
+| Cell area | lower than 1.0.1's 25,049 um2 | 24,680.6 um2 | run 13 |
+| Static IR drop | at most 3% a rail | 2.04% (14.3 mV), 1.2 mW a SRAM | run 13 |
 
 ## Margins
 
-All from run 12.
+All from run 13.
 
-* Setup at SS: +6.7 ps in `func` (TT +114.7 ps, FF +138.1 ps); the flow's own
-  figure after the ECO stage is +3.8 ps.
-* Hold at FF: +2.3 ps in `func` and in `shift`, on top of the 8 ps hold
-  uncertainty; at SS +7.4 ps. This is 7.6 ps less than in 1.0.1, since the
+* Setup at SS: +6.8 ps in `func` (TT +106.8 ps, FF +153.6 ps); the flow's own
+  figure after the ECO stage is +4.2 ps.
+* Hold at FF: +2.4 ps in `func` and in `shift`, on top of the 8 ps hold
+  uncertainty; at SS +4.2 ps. This is 7.5 ps less than in 1.0.1, since the
   hold recovery takes delay cells out down to the flow's 5 ps margin.
-* Half-rate power ratio: 57.3% of the full load with the specification's
-  1.2 mW counted for each SRAM active in the load (7 of 17), 59.1% with no
-  1.2 mW for any SRAM, and 63.2% with 1.2 mW for every SRAM, as the
+* Half-rate power ratio: 57.31% of the full load with the specification's
+  1.2 mW counted for each SRAM active in the load (7 of 17), 59.12% with no
+  1.2 mW for any SRAM, and 63.23% with 1.2 mW for every SRAM, as the
   sign-off power figure counts it. The limit of 60% holds for the first two
   and not for the third. Against release 1.0.1 the first two readings are
-  lower by 0.02 and 0.01 points and the third is higher by 0.03 points
-  (63.22% against 63.19%), because most of the power taken out of 1.1 came
-  off the lane at full load.
+  lower by 0.02 and 0.005 points and the third is higher by 0.04 points
+  (63.228% against 63.189%), because most of the power taken out of 1.1
+  came off the lane at full load.
 * Static IR drop: 2.04% of the supply (14.3 mV), with 1.2 mW for each SRAM,
   against 3%.
 
@@ -92,30 +89,27 @@ by group, kind and unit (`make report-power-groups`); port buffers kept out
 of delay-cell sizing; SRAM taps sized in the tree stage, so that both named
 ECO edits are gone; hold repair that pads only the ends that miss, and the
 removal of delay cells that the extracted wires do not need (8,670 hold
-buffers down to 2,236); LVT-to-RVT recovery on the routed block (32.1% LVT
-down to 16.0%); `make check-clocks` judged by sink class against the
-specification's bars; the Makefile's sign-off include comment.
+buffers down to 2,438); LVT-to-RVT recovery on the routed block (32.1% LVT
+down to 15.6%); `make check-clocks` judged by sink class against the
+specification's bars; the Makefile's sign-off include comment; repeaters
+on SRAM tap nets longer than 150 um, which cleared run 12's clock slew of
+0.350 ns and its 49.5 ps SRAM lead; release 1.1 itself (run 13).
 
 Open:
 
-* Half-rate power ratio with 1.2 mW for every SRAM: 63.22% against
-  63.19% in release 1.0.1 and the aim of 60%. The other two readings are
-  no worse than in 1.0.1. The top-level landing-record select takes
-  8.1 mW at both loads; gating it would need an RTL change, which was not
-  tried (`runs/10_power_area_recovery.rst`, section 2.6).
-* Idle power is 29.16 mW against 29.17 mW in 1.0.1. The clock floor and
-  the SRAM figure make nearly all of it, and the larger SRAM taps add
-  0.04 mW.
-* `make check-clocks` fails on one SRAM gate: `g_face[5].u_cache.u_ram_a`
-  leads the register tree by 49.5 ps at FF against the 60 ps of
-  specification 8.3, with its tap at the largest size of the tree stage.
-  Sign-off's hold check passes at its macro inputs. It stands in
-  `signoff/pending` as `check-clocks`.
-* Clock slew at `g_face[5].u_cache.u_ram_a.u_clock_gate.u_icg/CLK`:
-  0.350 ns at SS against 0.32 ns, the one failing item of run 12. The
-  tree stage placed that gate's SRAM tap beside the driver of the level it
-  climbed to, 257 um from the gate. The tap search needs a bound on the
-  wire it leaves, or a repeater, before the next whole sign-off.
+* Half-rate power ratio with 1.2 mW for every SRAM: 63.23% against
+  63.19% in release 1.0.1 (a target of 1.1 is no worse) and the aim of
+  60%. The other two readings are no worse than in 1.0.1. The top-level
+  landing-record select takes about 8 mW at both loads; gating it would
+  need an RTL change, which was not tried
+  (`runs/10_power_area_recovery.rst`, section 2.7).
+* Idle power is 29.175 mW against 29.168 mW in 1.0.1, where 1.1 was to be
+  lower. Leakage at idle fell by 0.031 mW, but the SRAM clock taps take
+  0.546 mW against 0.487 mW: the taps sized up in the tree stage and the
+  five tap repeaters toggle at every edge whatever the load
+  (`runs/10_power_area_recovery.rst`, section 5). Run 12, without the
+  repeaters, read 29.158 mW but failed sign-off on the slew that they
+  mend.
 * Mutants 102 and 109 survive in sign-off. The lane's clock-enable rule is
   asserted in `rtl/csu_lane.sv` and the assertion fails on both mutants in
   RTL simulation, but sign-off simulates netlists written without
@@ -139,24 +133,27 @@ Open:
 * The ECO stage takes about 10 minutes with the recoveries, and `make` runs
   the three power runs (about 19 minutes) after every layout change.
 
-## Release 1.1 candidate
+## Release 1.1
 
-Commit `b911833` is the candidate for release 1.1. The whole sign-off run
-12 was made from a clean checkout of it; the commits after `b911833`
-change only records, documents and `signoff/pending`.
+Release 1.1 is commit `56d00d2`. The whole sign-off run 13 was made from a
+clean checkout of it, with the locked limits found, an empty home folder
+and an empty build folder: `SIGNOFF PASS csu: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`, in 5,148 s at `-j 3`,
+and 11 own checks passed. Its figures are in `runs/signoff.csv`. The
+routed database's sha256 begins `36a98d03dae9392d`.
 
 * Changes from release 1.0.1: power and area recovery in the flow alone,
   with the RTL, constraints, bench and margins unchanged
   (`runs/10_power_area_recovery.rst`, which gives the table before and
-  after). Cells 149,822 to 142,749, cell area 25,049.0 to 24,683.9 um2,
-  hold buffers 8,670 to 2,236, LVT cells 32.1% to 16.0%, power at TT
-  205.09 to 203.12 mW at full load, 29.17 to 29.16 mW idle and 129.60 to
-  128.42 mW at half rate.
+  after and each fix with its cause). Cells 149,822 to 142,930, cell area
+  25,049.0 to 24,680.6 um2, hold buffers 8,670 to 2,438, LVT cells 32.1%
+  to 15.6%, power at TT 205.09 to 202.89 mW at full load and 129.60 to
+  128.28 mW at half rate; idle 29.17 to 29.18 mW.
 * Hand-off set: as in 1.0.1, written by `make` into `build/handoff/` from
-  the 1.1 layout.
-* Sign-off: run 12, `SIGNOFF FAIL csu: 27 passed; failed: electrical`, figures
-  in `runs/signoff.csv`. Release 1.1 is therefore not declared; the items
-  above stand open.
+  the 1.1 layout; `doc/integration.rst` gives the (H) figures of run 13's
+  build.
+* Missed targets: idle power and the third reading of the half-rate ratio,
+  under "Open" above.
 * Open: the items under "Open" above.
 
 ## Release 1.0.1
@@ -226,8 +223,7 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 | `tests/bench/run.sh` | the testbench runs in Verilator |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
-clean clone of commit `b911833` (the design, flow and bench files of
-release 1.1), with an empty home folder, it took 52 minutes and closed with
-8 passed, 0 failed; its slack step read +6.7 ps of setup at SS and +2.3 ps
-of hold at FF on the ECO stage's layout. The later commits change only
-records, documents and `signoff/pending`.
+clean clone of commit `56d00d2` (release 1.1), with an empty home folder,
+it took 43 minutes and closed with 8 passed, 0 failed; its slack step read
++6.8 ps of setup at SS and +2.4 ps of hold at FF on the ECO stage's
+layout. The later commits change only records and documents.
