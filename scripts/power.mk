@@ -40,3 +40,32 @@ report-power-groups:
 	done; \
 	$(PYTHON) scripts/power_groups.py --limits signoff/csu.limits.toml \
 	  --output $(POWER_GROUP_OUT)/power_groups.txt $$runs
+
+# The same sessions with the cells of the named rows reported one by one, and
+# a table of the nets that take the most power in them (report-power-nets).
+POWER_NET_ROWS  ?= top level;register port;core control;SRAM clock taps
+POWER_NET_COUNT ?= 25
+
+.PHONY: report-power-nets
+
+report-power-nets:
+	@mkdir -p $(POWER_GROUP_OUT)
+	@runs=; \
+	for load in $(CHECK_LOADS); do \
+	  run=$(POWER_GROUP_RUNS)/signoff_power_$$load; \
+	  log=$(POWER_GROUP_OUT)/power_nets_$$load.log; \
+	  for file in $(POWER_GROUP_DEF) $$run/parasitics/TT.spef $$run/activity/activity.tcl $$run/power/ports.sdc; do \
+	    test -s $$file || { echo "FAIL: $$load: no $$file"; exit 1; }; \
+	  done; \
+	  CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIBS="$(POWER_GROUP_LIBS) $$(echo $$run/power/macro*.lib)" \
+	  CHECK_DEF=$(POWER_GROUP_DEF) CHECK_SPEF=$$run/parasitics/TT.spef CHECK_LOAD=$$load \
+	  CHECK_ACTIVITY=$$run/activity/activity.tcl CHECK_PORTS_SDC=$$run/power/ports.sdc \
+	  CHECK_NET_ROWS='$(POWER_NET_ROWS)' \
+	  timeout $(POWER_GROUP_SECONDS) openroad -threads $(CHECK_THREADS) -no_init -exit \
+	    scripts/power_groups.tcl > $$log 2>&1 \
+	    || { grep -h '^FAIL' $$log || tail -3 $$log; echo "FAIL: $$load: the power session stopped (see $$log)"; exit 1; } & \
+	  runs="$$runs $$load=$$log"; \
+	done; \
+	wait; \
+	$(PYTHON) scripts/power_nets.py --rows '$(POWER_NET_ROWS)' --count $(POWER_NET_COUNT) \
+	  --output $(POWER_GROUP_OUT)/power_nets.txt $$runs

@@ -188,6 +188,17 @@ proc drives_clock {db_inst} {
 # Instances by group
 # ---------------------------------------------------------------------------
 
+# With CHECK_NET_ROWS (row names joined by ';'), the cells of those rows are
+# also reported one by one with the net that each drives, for the causes.
+set net_rows  [expr {[info exists ::env(CHECK_NET_ROWS)] ? [split $::env(CHECK_NET_ROWS) ";"] : {}}]
+set net_cells {}
+foreach row $net_rows {
+  if {![info exists power($row)]} {
+    puts "FAIL: $::env(CHECK_LOAD): CHECK_NET_ROWS names no row '$row'"
+    exit 1
+  }
+}
+
 set flops {}
 foreach inst [all_registers -edge_triggered -cells] {
   set is_flop([get_full_name $inst]) 1
@@ -255,6 +266,9 @@ foreach inst [sta::network_leaf_instances] {
 
   set figures [sta::instance_power $inst $scene]
   set power($row) [lmap sum $power($row) value $figures {expr {$sum + $value}}]
+  if {$row in $net_rows} {
+    lappend net_cells [list $row $inst $figures]
+  }
   incr cells($row)
   if {[info exists by_driver]} {
     incr by_driver_cells
@@ -271,6 +285,70 @@ if {$annotated_pct < $minimum} {
   puts [format "FAIL: %s: %.1f%% of %d pins have activity from %s, at least %s%% needed" \
     $::env(CHECK_LOAD) $annotated_pct $pins $::env(CHECK_ACTIVITY) $minimum]
   exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Cells of the named rows, one by one
+# ---------------------------------------------------------------------------
+
+# One line a cell: its power and, for each output, the net's toggles per clk
+# cycle, its total capacitance at the scene and the half perimeter of its pins' box. This
+# comes before the clock-pin pass, which changes the activity for good.
+if {[llength $net_cells] > 0} {
+  set clock_density [lindex [get_property [get_ports clk] activity] 0]
+  if {!($clock_density > 0)} {
+    puts "FAIL: $::env(CHECK_LOAD): the clk port has no activity"
+    exit 1
+  }
+  set cycle_rate [expr {$clock_density / 2.0}]
+  set units_per_um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  # Half the perimeter of the box around the net's pins, in um
+  proc net_hpwl {db_net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$db_net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] < 2} {
+      return 0.0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::units_per_um}]
+  }
+  set max max
+  foreach entry $net_cells {
+    lassign $entry row inst figures
+    set outputs {}
+    foreach pin [get_pins -of_objects $inst] {
+      if {[$pin is_pwr_gnd] || [get_property $pin direction] ne "output" || [$pin net] eq "NULL"} continue
+      set net [$pin net]
+      set toggles [expr {[lindex [get_property $pin activity] 0] / $cycle_rate}]
+      set capacitance [$net capacitance $scene $max]
+      set db_net [sta::sta_to_db_net $net]
+      set length [net_hpwl $db_net]
+      lappend outputs [format "%s\t%.4f\t%.3f\t%.1f\t%d" [get_full_name $net] $toggles \
+        [expr {1e15 * $capacitance}] $length [llength [get_pins -of_objects $net]]]
+    }
+    if {[llength $outputs] == 0} {
+      lappend outputs "-\t0\t0\t0\t0"
+    }
+    foreach output $outputs {
+      puts [format "NET %s\t%s\t%s\t%.6e\t%.6e\t%.6e\t%.6e\t%s" $row [get_full_name $inst] \
+        [get_full_name [$inst liberty_cell]] {*}$figures $output]
+    }
+  }
 }
 
 # ---------------------------------------------------------------------------
