@@ -148,6 +148,9 @@ number in the grant cycle and delivers that face's record, clip record or
 cull exactly L = ``CSU_LANE_LATENCY`` cycles later (section 4.5). The records
 of one grant cycle belong to different faces, so no face receives two
 records in a cycle. A lane that is not granted sees no operand change.
+The lane's record output holds its last record between records. Only its
+face number and clip bit, which also carry the face of a cull, change with
+a culled setup.
 
 3.6 Plane caches
 ----------------
@@ -167,6 +170,23 @@ that arrives while its face is being read waits in the face's landing
 register and is written in the next cycle in which the face is not read. If
 a record arrives while the landing register is full, the read of that cycle
 is not made and the landing register is written, so no record is ever lost.
+
+Each face receives the lane's record through a select of its own, and a
+face whose select is off receives zero. The select is on in a cycle in
+which the lane's record is for the face. In a cycle in which no record is
+for the face, it is on while the lane sends no record and the last record
+that the lane sent went to this face. The select therefore never changes
+with the lane's valid bit alone, and the record bus and the selected face's
+inputs hold between records. The landing register loads only in a cycle in
+which a record for its face arrives, and holds otherwise.
+
+Up to release 1.1 the select was the lane's valid bit and the face compare.
+Synthesis shared the valid term across the six faces as one 483-bit bus
+from the lane to the caches, which fell to zero after each record and rose
+again with the next. At half rate, where records come in 0.43 of the
+cycles, that bus toggled as often as at full load and took 8.1 mW at both
+loads, 6% of the half-rate load. This is why the select was changed after
+the RTL freeze, in release 1.2.
 
 3.7 Emitter
 -----------

@@ -267,25 +267,55 @@ module csu #(
   logic [5:0]        em_batch_close;
   logic [5:0][5:0]   em_batch_length;
 
+  // The face of the last record that left each lane. It loads only with a
+  // record, so it holds over bubbles and culls (specification 3.5).
+  logic [NUM_LANES-1:0][2:0] lane_record_face;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_record_face
+    logic record_face_clk;
+
+    csu_clock_gate u_record_face_gate (
+      .clk         (clk),
+      .enable      (lane_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (record_face_clk)
+    );
+
+    always_ff @(posedge record_face_clk) lane_record_face[lane] <= lane_out_face[lane];
+  end
+
   for (genvar face = 0; face < 6; face++) begin : g_face
     // Lane results of one grant cycle go to different faces, so at most
-    // one lane selects this face in a cycle
-    logic         land_valid;
-    logic         land_cull;
-    logic [511:0] land_record;
+    // one lane selects this face in a cycle.
+    //
+    // The select holds over cycles that carry no record, so that the lane's
+    // record bus, which holds too, does not fall to zero and rise again
+    // between records: the valid bit is not a term of the select. A lane
+    // selects this face while its record is here (valid) or, with no record
+    // for this face in the cycle, while the last record that it sent came
+    // here and it sends no other. The landing register loads only with
+    // land_valid, so a lane that stays selected without a record only keeps
+    // its held bits on the face's inputs. A face that is not selected
+    // receives zero.
+    logic                 land_valid;
+    logic                 land_cull;
+    logic [511:0]         land_record;
+    logic [NUM_LANES-1:0] land_hit;
+    logic [NUM_LANES-1:0] land_select;
 
     always_comb begin
-      land_valid  = 1'b0;
-      land_cull   = 1'b0;
+      land_valid = 1'b0;
+      land_cull  = 1'b0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        land_hit[lane] = lane_out_face[lane] == 3'(face);
+        land_cull      = land_cull | (land_hit[lane] & lane_cull[lane]);
+        land_valid     = land_valid | (land_hit[lane] & lane_valid[lane]);
+      end
       land_record = '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (lane_out_face[lane] == 3'(face)) begin
-          land_cull = land_cull | lane_cull[lane];
-          if (lane_valid[lane]) begin
-            land_valid  = 1'b1;
-            land_record = land_record | lane_record[lane];
-          end
-        end
+        land_select[lane] = land_valid ? land_hit[lane] & lane_valid[lane]
+                                       : ~lane_valid[lane] & (lane_record_face[lane] == 3'(face));
+        land_record = land_record | (lane_record[lane] & {512{land_select[lane]}});
       end
     end
 
