@@ -65,3 +65,5 @@ run_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
                   sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBERTY) $(MACRO_LIBERTY),'$(lib)'))|" \
                       -e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml > $(1)/job.yaml && \
                   cd $(1) && $(EQUIV_TOOL) --config job.yaml >> $(3) 2>&1
+
+include tools/equiv_rtl.mk
