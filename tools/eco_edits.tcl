@@ -14,6 +14,16 @@
 # stages, so no delay cell drives a port's wire any more.
 set eco_port_resizes {}
 
+# Other cells to resize: instance, expected master, new master, reason.
+set eco_resizes {
+    {hold62082 HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+     "the sign-off slack check of flow run 14a read hold at FF from tri_data[227] into u_tri_buffer.in_data[227] 1.65 ps short, where the ECO stage had 5 ps in hand against the port reference that it chose on estimated clock wires"}
+    {rebuffer23857 INVx3_ASAP7_75t_R INVx3_ASAP7_75t_L
+     "the sign-off slack check of flow run 14a read setup at SS from the slope unit's y[23] into the depth product's exp_0[8] 0.9 ps short, where the ECO stage read +1.6 ps; the launch comes from lane stage 25's gate, which the tree clocks late"}
+    {rebuffer23855 INVx2_ASAP7_75t_R INVx2_ASAP7_75t_L
+     "the same path as rebuffer23857"}
+}
+
 # SRAM clock gates whose tap is sized up here. None: the tree stage sizes
 # every tap from its measured lead (flow/cts.tcl).
 set eco_sram_taps {}
@@ -24,13 +34,26 @@ proc eco_master {inst} {
 }
 
 set block [ord::get_db_block]
-if {[llength $eco_port_resizes] == 0 && [llength $eco_sram_taps] == 0} {
+if {[llength $eco_port_resizes] == 0 && [llength $eco_resizes] == 0 && [llength $eco_sram_taps] == 0} {
     puts "eco edits: none"
     return
 }
 follow_edits
 
 foreach edit $eco_port_resizes {
+    lassign $edit name expected master reason
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_edits: no instance $name"
+    }
+    if {[eco_master $inst] ne $expected} {
+        error "eco_edits: $name is [eco_master $inst], not $expected"
+    }
+    replace_cell [get_cells $name] $master
+    puts "eco edit: $name $expected -> $master"
+}
+
+foreach edit $eco_resizes {
     lassign $edit name expected master reason
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
