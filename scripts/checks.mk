@@ -53,7 +53,7 @@ check_env = CHECK_LEFS='$(CHECK_LEFS)' CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: own-checks check-floorplan check-clocks check-vt check-gating check-utilisation \
         check-scan-shift check-reset-x check-power check-views check-cases handoff-power \
-        report-hold-buffers report-hold-correlation report-slack-correlation
+        report-hold-buffers report-hold-split report-hold-correlation report-slack-correlation
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design
@@ -232,6 +232,14 @@ report-hold-buffers:
 	    || { tail -5 $(CHECK_OUT)/hold_buffers_$$mode.log; exit 1; }; \
 	  sed -n '/^hold buffers/,$$p' $(CHECK_OUT)/hold_buffers_$$mode.log | grep -v '^\['; \
 	done
+
+# Sign-off's worst hold slack at FF by kind of endpoint, SRAM inputs apart,
+# from a whole sign-off run's timing tables
+HOLD_SPLIT_RUN ?= $(SIGNOFF_OUT)
+
+report-hold-split:
+	@$(PYTHON) scripts/hold_split.py $(foreach mode,func shift,$(foreach corner,FF SS,\
+	  $(mode)/$(corner)=$(HOLD_SPLIT_RUN)/timing/$(mode)/$(corner)/sta.tsv))
 
 # ----------------------------------------------------------------------------
 # Correlation of the flow's timing with extraction and with sign-off
