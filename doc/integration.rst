@@ -17,11 +17,11 @@ clocks at 10 ns. The ports and their behaviour are given in the interface
 guide (``doc/interface.rst``), and the function in the specification
 (``doc/specification.rst``).
 
-The figures of this datasheet are those of release 1.1, the layout of
-commit ``56d00d2``, on which the whole sign-off run 13 passed. Figures
+The figures of this datasheet are those of release 1.2, the layout of
+commit ``198d607``, on which the whole sign-off run 14 passed. Figures
 marked (H) were written by ``make handoff-figures`` into
-``build/handoff/figures.txt``, from the build of run 13 itself (the routed
-database's sha256 begins ``36a98d03dae9392d``). Other figures name their
+``build/handoff/figures.txt``, from the build of run 14 itself (the routed
+database's sha256 begins ``351f8d8a2f91f450``). Other figures name their
 run. Every (H) figure must be taken again
 from a new ``figures.txt`` after any change of the layout.
 
@@ -82,12 +82,11 @@ top-level grid must connect to each of them from M8.
 -----------
 
 The static drop of the block at the workload's power, with every strap of
-M7 fed, is 2.04% (14.3 mV) on VDD and on VSS (run 13, with 1.2 mW added
+M7 fed, is 2.02% (14.1 mV) on VDD and on VSS (run 14, with 1.2 mW added
 for each SRAM). The chip's budget is 3% of the supply on each rail, so the block
-takes 2.04 points of it and leaves 0.96 points, or 6.7 mV at 0.7 V, for the
-drop from the bumps to the M7 straps. The sign-off IR check, run again on
-the workload load for this datasheet, gave 2.04% (14.3 mV) on both rails
-(H), with the worst point at the triangle-buffer SRAM
+takes 2.02 points of it and leaves 0.98 points, or 6.9 mV at 0.7 V, for the
+drop from the bumps to the M7 straps. The sign-off IR check of run 14 gave
+2.01% on VDD and 2.02% (14.1 mV) on VSS (H), with the worst point at the triangle-buffer SRAM
 ``u_tri_buffer.g_bank[1]`` near the south-west corner.
 
 4. Routing and Keep-out
@@ -125,12 +124,12 @@ delays, and that the hand-off SDCs carry as numbers (section 10).
 ===========  ======  ===============  ================  ======  =================
 Clock        Corner  Mean arrival ps  Reference ps      Driver  Sign-off ref. ps
 ===========  ======  ===============  ================  ======  =================
-``clk``      SS      405.36           376.77 to 433.94  4.56    380.56 to 439.29
-``clk``      TT      305.87           285.13 to 326.61  3.02    287.71 to 330.07
-``clk``      FF      249.26           230.76 to 267.75  2.37    232.83 to 270.43
-``clk_reg``  SS      193.24           179.26 to 207.23  13.30   191.92 to 221.17
-``clk_reg``  TT      143.10           132.52 to 153.52  7.66    139.91 to 161.45
-``clk_reg``  FF      114.29           106.12 to 122.46  5.35    111.21 to 128.05
+``clk``      SS      415.46           385.81 to 445.12  5.28    390.31 to 451.18
+``clk``      TT      312.14           289.88 to 334.39  3.41    292.88 to 338.22
+``clk``      FF      252.49           234.58 to 270.41  2.63    236.92 to 273.32
+``clk_reg``  SS      168.39           154.96 to 181.77  6.76    160.98 to 189.28
+``clk_reg``  TT      124.97           114.67 to 134.90  4.26    118.52 to 139.58
+``clk_reg``  FF      100.18           92.34 to 108.02   3.20    95.25 to 111.50
 ===========  ======  ===============  ================  ======  =================
 
 The Liberty views also carry the spread of each tree, as the
@@ -161,14 +160,14 @@ on those. The margins bound s for each port group.
 ==========  ======  ===========  ==========  ============  ===========
 Ports       Corner  Input setup  Input hold  Output setup  Output hold
 ==========  ======  ===========  ==========  ============  ===========
-``tri_*``   SS      +64.2        +74.4       +50.4         +195.7
-``tri_*``   FF      +221.3       +29.4       +221.9        +79.5
-``rec_*``   SS      +56.1        +94.7       +42.0         +81.9
-``rec_*``   FF      +174.0       +56.3       +207.9        +31.6
-``reg_*``   SS      +4826.6      +39.2       +4598.7       +104.6
-``reg_*``   FF      +4906.1      +15.0       +4801.7       +45.4
-``scan_*``  SS      +73.6        +39.9       +32.3         +94.9
-``scan_*``  FF      +198.0       +19.1       +167.4        +40.5
+``tri_*``   SS      +67.4        +57.1       +41.4         +198.9
+``tri_*``   FF      +230.2       +21.0       +222.5        +88.2
+``rec_*``   SS      +63.4        +97.9       +31.9         +82.5
+``rec_*``   FF      +179.0       +61.2       +200.4        +31.8
+``reg_*``   SS      +4838.5      +36.2       +4584.0       +105.0
+``reg_*``   FF      +4910.8      +13.8       +4793.0       +45.6
+``scan_*``  SS      +75.0        +39.2       +28.4         +87.6
+``scan_*``  FF      +203.5       +13.2       +179.9        +30.9
 ==========  ======  ===========  ==========  ============  ===========
 
 The budgets are 270 ps on ``tri_*``, 300 ps on ``rec_*``, 5 ns on
@@ -226,11 +225,12 @@ SRAM gate lead over the registers' mean early arrival       FF      60 ps
 Plane caches of faces 1 and 2: hold at the macro inputs     FF      0 ps
 ==========================================================  ======  ==========
 
-On the layout of release 1.1 (run 13) it reads a mean arrival of
-405.3 ps for ``clk`` at SS and 249.3 ps at FF, within 0.1 ps of section
-5.1, and every bar holds. The SRAM gates lead the registers by 52.9 to
-105.0 ps at FF, the four gates of faces 1 and 2 by 52.9 to 63.2 ps with
-hold at their macro inputs +20.5 ps or more.
+On the layout of release 1.2 (run 14) the SRAM gates lead the registers
+by 65.4 to 95.8 ps at FF and the port registers keep their bar, but the
+register skew bar fails: 207 of 32,234 register paths have the launch
+clock more than 20 ps after the capture clock at SS, worst +25.8 ps, in
+the lane's stage gates and at the landing registers. Sign-off's setup and
+hold checks pass on those paths, and the item stands open.
 
 6. Resets
 =========
@@ -261,18 +261,18 @@ placement (H). Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 Chains     Clock        Flops in each chain
 =========  ===========  ===================
 0 to 13    ``clk``      2,470
-14         ``clk``      2,462
+14         ``clk``      2,465
 15         ``clk_reg``  358
 =========  ===========  ===================
 
-The chains hold 37,400 flops. In ``shift`` mode ``scan_en`` and
+The chains hold 37,403 flops. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are high, every clock gate passes the clock, and both clocks
 run at 10 ns, so a full load of the longest chain takes 2,470 cycles, or
 24.7 us. Every port of ``shift`` mode has a budget of 5 ns, half of the
 period, counted from the mean arrival of its clock. ``scan_en`` and
 ``test_mode`` are 0 in ``func`` mode. Run 9 shifted a pattern through all
 16 chains of the routed netlist in 4,972 cycles without a wrong bit, and
-so did run 13.
+so did runs 13 and 14.
 
 8. Power
 ========
@@ -285,20 +285,20 @@ triangle every other cycle, each reaching one face). The specification
 counts 1.2 mW for each SRAM that is active in a load, while the sign-off
 figure adds it for all 17 in every load. The table below gives both totals
 (H). Glitch power is left out, because the activity comes from a simulation
-without cell delays. The sign-off power checks of run 13 gave the same
+without cell delays. The sign-off power checks of run 14 gave the same
 figures on the same layout.
 
 ==========  =================  ============  ========  ========  ===========  ==========
 Load        Window ns          Active SRAMs  Cells mW  SRAMs mW  Sign-off mW  Counted mW
 ==========  =================  ============  ========  ========  ===========  ==========
-Full        411.7 to 1,947.9   17 of 17      133.06    69.83     202.89       202.89
-Idle        793.1 to 2,832.9   0 of 17       6.58      22.59     29.18        8.78
-Half rate   213.9 to 756.5     7 of 17       77.86     50.42     128.28       116.28
+Full        411.7 to 1,947.9   17 of 17      131.40    69.51     200.92       200.92
+Idle        793.1 to 2,832.9   0 of 17       6.72      22.59     29.31        8.91
+Half rate   213.9 to 756.5     7 of 17       72.46     50.29     122.75       110.75
 ==========  =================  ============  ========  ========  ===========  ==========
 
-The idle cells take 4.9% of the full load's cell power (at most 15%), and
-the half-rate load 57.3% of the full load's counted total (at most 60%), or
-63.2% with the 1.2 mW counted for every SRAM (H). The report
+The idle cells take 5.1% of the full load's cell power (at most 15%), and
+the half-rate load 55.1% of the full load's counted total (at most 60%), or
+61.1% with the 1.2 mW counted for every SRAM (H). The report
 ``csu_power.txt`` holds the same figures.
 
 9. SRAM Views

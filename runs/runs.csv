@@ -25,3 +25,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 13a,d820ce6,eco,4.2,0.0,5.1,-,0,142930,24680.6
 13b,-,eco,-6.0,-15.3,5.1,-,0,142881,24648.8
 13,56d00d2,signoff,6.8,0.0,2.4,0,0,142930,24680.6
+14a,e2008e3,eco,1.6,0.0,0.3,-,0,141956,24533.2
+14b,-,eco,-1.4,-2.8,5.1,-,0,142044,24538.7
+14,198d607,signoff,0.8,0.0,0.85,0,0,141956,24533.3
