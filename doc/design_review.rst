@@ -306,3 +306,88 @@ again. The findings are listed in the table below with their fixes.
      - The comment names ``scripts/signoff.mk``, which ``scripts/ci.mk``
        includes, and the dead include is gone.
      - ``make -n signoff-checks``.
+
+5. Findings on the release 1.3 plan
+===================================
+
+Release 1.3 adds the ``FACE_MASK`` register by a functional ECO on the
+routed database of release 1.2. Its plan was reviewed against the
+requirements, the specification, the RTL and run records of release 1.2,
+and the sign-off command's notes on ECOs. Each finding below was shown with
+a failing case, and the plan was changed before the RTL change. The
+findings are listed in the table below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R17
+     - A mask applied after the classifiers' reach registers lands on the
+       dispatcher's load, remaining-face update and drop paths, which take
+       registered inputs only. The patch would then replace the grant and
+       advance cones on a layout with +0.8 ps of setup slack.
+     - Serious
+     - The enable is a term at the input of each classifier's last-stage
+       reach register, from the core's applied copy (specification 3.3).
+     - The list of patched cones in runs/12_face_mask.rst, with no
+       dispatcher cone. Sign-off's slack check on the ECO layout.
+   * - R18
+     - With one core copy of the mask, a write of 0x01 while 20 triangles
+       wait in the buffer takes faces 1 to 5 from triangles accepted before
+       the write. With an applied copy loaded from the register domain, a
+       register reset alone during the core's hold applies the old
+       ``NEAR`` with the default mask, from an unsynchronised register.
+     - Serious
+     - A holding copy and an applied copy in the core, as for ``NEAR``. The
+       classifiers read the applied copy (specification 3.8 and 7.3).
+     - Bench runs ``mask_change`` (a mask write while triangles wait in the
+       buffer) and ``mask_resets`` (a register reset alone during the
+       configuration handshake with a mask write behind it).
+   * - R19
+     - New flops on existing gated clocks and the incremental router's
+       moves shift start paths, and a start path left at -0.5 ps of hold
+       with no delay cell cannot be mended by resizing.
+     - Serious
+     - After the patch every missing path is repaired by resizing or by
+       cells added in free space, with the start cells locked.
+     - Sign-off's slack check in both modes at SS and FF on the ECO layout.
+       Sign-off's frozen check.
+   * - R20
+     - The configuration write gate decodes 0x01 to 0x04. A patch of new and
+       changed registers with their cones leaves its enable as it was, so a
+       write to 0x06 sets ``STATUS.pending`` but never clocks the new
+       register, which then reads and sends 0x3F.
+     - Serious
+     - The patch includes every clock-gate enable whose function changes,
+       or the new register gets a gate of its own.
+     - Bench run ``face_mask`` (reset value, read-back and
+       ``STATUS.pending``). Sign-off's equiv and rtl checks.
+   * - R21
+     - The new snapshot field is an unlisted crossing until the sign-off
+       configuration names it.
+     - Minor
+     - The field joins the qualified crossing of the snapshot
+       (specification 7.2).
+     - Sign-off's crossings check.
+   * - R22
+     - Three register checks of the release 1.2 bench fail by design. They
+       expect reads of 0 and no ``STATUS.pending`` at 0x06, and ``ID`` =
+       0x43535501.
+     - Minor
+     - Only those checks are changed, and the runs ``face_mask``,
+       ``mask_change`` and ``mask_resets`` are added.
+     - The bench diff against release 1.2 (the ``ID`` check, 0x06 leaving
+       the unlisted addresses), summarised in runs/12_face_mask.rst.
+   * - R23
+     - The first size estimate of the patch, under 300 cells, was low,
+       because whole cones are replaced.
+     - Minor
+     - The plan's estimate is corrected to 400 to 600 cells. The measured
+       patch is given by the ECO record.
+     - The frozen figures ``cells_added``, ``cells_removed`` and
+       ``cells_resized`` in runs/12_face_mask.rst.

@@ -343,3 +343,53 @@ fixed delay cannot. At TT, or for setup at FF and hold at SS, the delays
 must be taken again from the sign-off reference arrivals in section 5.1.
 The SDCs keep the specification's driver on every port, clocks included, as
 sign-off does, so that they time the block as sign-off did.
+
+11. Registers and Software
+==========================
+
+11.1 Register map
+-----------------
+
+The register map and the behaviour of each register are given in section 5
+of the interface guide. Release 1.3 adds one configuration register,
+``FACE_MASK``, to the map of release 1.2. The two addresses that differ are
+listed in the table below, and every other address behaves as before.
+
+=======  ======================================  ==================================================
+Address  Release 1.2                             Release 1.3
+=======  ======================================  ==================================================
+0x00     ``ID`` reads 0x43535501                 ``ID`` reads 0x43535502
+0x06     unlisted, reads 0 and ignores writes    ``FACE_MASK``, read/write, reset 0x0000003F
+=======  ======================================  ==================================================
+
+Software tells the two maps apart by the revision in bits [7:0] of ``ID``.
+In release 1.3 a write to 0x06 sets ``STATUS.pending`` like a write to any
+other configuration register.
+
+11.2 Changing the face mask
+---------------------------
+
+Bit f of ``FACE_MASK`` enables face f (0 +X, 1 -X, 2 +Y, 3 -Y, 4 +Z, 5 -Z).
+A new mask is put in force as follows:
+
+1. Write the new mask to ``FACE_MASK``.
+2. If the open batches of the faces that the new mask disables must be sent
+   at once, also write ``CTRL`` with flush set and enable unchanged
+   (0x00000003 while the block is enabled). The two writes may come in
+   either order. When one snapshot carries both, the flush is applied
+   together with the mask, and otherwise in an apply of its own. Without a
+   flush those batches stay open until the next flush or idle close.
+3. Read ``STATUS.pending`` until it reads 0. The new mask is then in force
+   for every triangle accepted from that point on.
+
+Triangles accepted before the change are processed with the mask that was
+in force when they were accepted. ``tri_ready`` is low from the moment the
+change reaches the core until the pipeline has drained and the mask has
+been applied. A mask of 0 is allowed. The block then takes every triangle
+and drops it, counting it in ``DROP_COUNT``, and makes no record.
+
+After a reset of the core alone the programmed mask is sent to the core
+again without any action of software. After a reset of the register domain
+alone ``FACE_MASK`` reads 0x0000003F and the core returns to every face
+enabled, so software that uses another mask writes it again and waits for
+``STATUS.pending`` to read 0.

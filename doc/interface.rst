@@ -241,6 +241,11 @@ in every cycle without a read acknowledge.
 5.2 Configuration writes
 ------------------------
 
+The configuration registers are ``CTRL``, ``NEAR``, ``FACE_SIZE``,
+``IDLE_TIME`` and ``FACE_MASK``. A write to any of them sets
+``STATUS.pending``, and their values travel together in one snapshot, so
+the core applies every field at once.
+
 A configuration write is acknowledged as soon as the register holds the new
 value. It reaches the core later, by the handshake of section 7.2 of the
 specification, and is applied only when the pipeline is empty. Software
@@ -253,21 +258,24 @@ triangle transfer.
 ----------------
 
 Addresses are word addresses. Reads of unlisted addresses return 0 and
-writes to them, or to read-only registers, are ignored. Every write to a
-configuration register (0x01 to 0x04) sets ``STATUS.pending``.
+writes to them, or to read-only registers, are ignored. The unlisted
+addresses are 0x07 and 0x0D to 0xFF. Every write to a configuration
+register (0x01 to 0x04 and 0x06) sets ``STATUS.pending``, and a write to an
+unlisted address does not.
 
 =======  ===============  ====  ============  ==============================================
 Address  Name             Type  Reset         Function
 =======  ===============  ====  ============  ==============================================
-0x00     ``ID``           RO    0x43535501    block identity and revision
+0x00     ``ID``           RO    0x43535502    identity in bits [31:8], revision in [7:0]
 0x01     ``CTRL``         RW    0x00000001    bit 0 enable, bit 1 flush
 0x02     ``NEAR``         RW    0x3DCCCCCD    near distance n, FP32 (0.1)
 0x03     ``FACE_SIZE``    RW    0x0000000A    face size exponent F, bits [3:0]
 0x04     ``IDLE_TIME``    RW    0x00000100    idle close time in ``clk`` cycles, bits [15:0]
 0x05     ``STATUS``       RO    0x00000000    bit 0 pending
+0x06     ``FACE_MASK``    RW    0x0000003F    face enables, bit f for face f, bits [5:0]
 0x08     ``TRI_COUNT``    RO    0             triangles accepted
 0x09     ``REC_COUNT``    RO    0             records sent
-0x0A     ``DROP_COUNT``   RO    0             triangles that reached no face
+0x0A     ``DROP_COUNT``   RO    0             triangles that reached no enabled face
 0x0B     ``CLIP_COUNT``   RO    0             clip records made
 0x0C     ``CULL_COUNT``   RO    0             setups culled by area
 =======  ===============  ====  ============  ==============================================
@@ -279,6 +287,14 @@ bits [30:0] of the written value with the sign bit cleared, and a written
 exponent of 0 is stored as 0x00800000, so n is always a positive normal
 number. ``FACE_SIZE`` takes bits [3:0] of a written value and clamps them
 to the range 4 to 12 (S = 16 to 4096). ``IDLE_TIME`` of 0 disables the idle close.
+
+``FACE_MASK`` bit f enables face f, numbered as in section 3.2 of the
+specification (0 +X, 1 -X, 2 +Y, 3 -Y, 4 +Z, 5 -Z). Bits [31:6] read 0 and
+ignore writes. A face whose bit is 0 is treated as not reached, with the
+effect on records and counters given in section 3.3 of the specification.
+Section 3.8 there gives the outcome where a mask change meets open
+batches, a flush, an idle close or triangles in flight, and section 7.3
+where it meets a reset.
 
 ``STATUS.pending`` is set by every configuration write and cleared when the
 core has applied a snapshot taken after the last write. Software that needs

@@ -119,8 +119,21 @@ guard band is therefore +/-16384 pixels from the face centre at every face
 size, and every edge term of the setup record fits in signed 16.8 fixed
 point.
 
-Every other face gets a setup. A triangle that reaches no face is dropped and
-counted in ``DROP_COUNT``.
+Every other face gets a setup if it is enabled. Bit f of the applied
+``FACE_MASK`` (section 3.8) enables face f, numbered as in section 3.2. A
+face whose bit is 0 is not reached, whatever the tests above give. It gets
+no setup or clip record, takes no credit or cache position, and counts in
+no counter, so it adds nothing to ``REC_COUNT``, ``CLIP_COUNT`` or
+``CULL_COUNT``. A triangle that reaches no enabled face is dropped and
+counted in ``DROP_COUNT``, and ``TRI_COUNT`` still counts it as accepted.
+Under a mask of 0 every triangle is dropped and no record is made.
+
+The enable is a term at the input of the classifier's last-stage reach
+register, which is set when the coordinates are finite, the face is not
+culled and the face is enabled. The reach registers feed the dispatcher
+with no register between, so an enable applied after them would add a term
+to the grant, mask update and advance, which section 8.3 keeps to
+registered inputs. Applied at their input, it leaves those paths unchanged.
 
 3.4 Dispatch and credits
 ------------------------
@@ -227,6 +240,50 @@ Records of triangles accepted before the change always use the configuration
 that was in force when they were accepted. This holds for ``IDLE_TIME`` too:
 in the cycle in which a new configuration is applied the idle timer is still
 compared with the old value, and the new value holds from the next cycle.
+
+As for ``NEAR``, the core keeps two copies of ``FACE_MASK``. The holding
+copy is loaded when the core copies a snapshot, and the applied copy is
+loaded from it at the apply. The classifiers read only the applied copy.
+Because the apply waits for the empty pipeline, every triangle is
+classified with the mask that was in force when it was accepted, and the
+first triangle accepted after the apply uses the new mask. The outcome
+where a mask change meets other activity is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Mask written while triangles wait in the triangle buffer or are in
+       the pipeline
+     - ``tri_ready`` falls when the snapshot reaches the core. The waiting
+       triangles are classified with the old mask. The new mask is applied
+       in the first cycle in which the pipeline is empty, and triangles
+       accepted after that use it.
+   * - Open batches on a face that the new mask disables
+     - The apply leaves them as they are. They keep their records and stay
+       open, and the next flush or idle close closes them as it closes the
+       open batches of every other face. With ``IDLE_TIME`` at 0 only a
+       flush closes them. If the face is enabled again first, its next
+       records join the open batch. Records made under the old mask count
+       in ``REC_COUNT`` when they are sent.
+   * - Flush written with a mask change
+     - A flush and a mask carried by one snapshot are applied together.
+       The flush closes every open batch that holds a record, those
+       of the faces that the mask disables included, before any record of a
+       triangle accepted after the apply can land. A flush in another
+       snapshot is applied in its own apply, and closes the batches open at
+       that time.
+   * - Idle close due in the cycle of the apply
+     - The idle close takes place and closes every open batch that holds a
+       record, those of disabled faces included. The apply restarts the idle
+       timer.
+   * - Mask of 0
+     - Every triangle accepted under it is dropped and counted in
+       ``DROP_COUNT`` and ``TRI_COUNT``. No record is made and no credit or
+       cache position is used. Batches already open are treated as in the
+       second row.
 
 4. Arithmetic
 =============
@@ -346,11 +403,16 @@ In scan shift every clock runs at 10 ns.
 Configuration crosses from the register domain to the core by a four-phase
 request/acknowledge handshake. The register domain takes a snapshot of every
 configuration field and the flush request into a held register and raises
-its request. The core synchronises the request, copies the snapshot into its
-holding register, applies it as in 3.8 and then raises its acknowledge. The
-register domain sends a new snapshot when a write has been made since the
-last one was taken. Counters cross back to the register domain by a second
-handshake of the same kind. Every synchroniser has two stages.
+its request. The snapshot holds ``CTRL.enable``, ``CTRL.flush``, ``NEAR``,
+``FACE_SIZE``, ``IDLE_TIME`` and ``FACE_MASK``. The core synchronises the
+request, copies the snapshot into its holding register, applies it as in
+3.8 and then raises its acknowledge. The snapshot fields are qualified
+crossings and need no synchronisers of their own, because they are held for
+the whole handshake and the core copies them only after its synchronised
+request. The register domain sends a new snapshot when a write has been
+made since the last one was taken. Counters cross back to the register
+domain by a second handshake of the same kind. Every synchroniser has two
+stages.
 
 The core takes a snapshot of its five counters when its synchronised
 counter acknowledge is low and the previous handshake has ended, and raises
@@ -385,6 +447,20 @@ possibly in the first cycle after the reset. When it ends, the register domain s
 defaults to the core as a new configuration, which the core applies behind
 the triangles already accepted. A snapshot that the core has already copied
 is still applied first.
+
+``FACE_MASK`` follows these rules like every other field. After a reset of
+the register domain alone it reads 0x0000003F, and that value reaches the
+core with the other defaults. After a reset of the core alone the core asks
+for the configuration, and the register domain sends the current register
+values, mask included, so the programmed mask is applied before the first
+triangle is taken. After both resets together the mask is 0x3F on both
+sides.
+
+If the register domain is reset while the core holds a copied snapshot
+that carries a new mask, the core applies that snapshot first, behind the
+triangles already accepted, and then applies the defaults with a mask of
+0x3F. A mask written after that snapshot was taken is lost with the reset,
+and so is one in a snapshot that the core had not yet copied.
 
 A handshake in flight when either reset arrives returns to idle on both
 sides. Each reset must be held low for at least 30 ns (three ``clk_reg``

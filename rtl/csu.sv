@@ -79,6 +79,7 @@ module csu #(
   logic [31:0]      cfg_near;
   logic [3:0]       cfg_face_exp;
   logic [15:0]      cfg_idle_time;
+  logic [5:0]       cfg_face_mask;
   logic             cfg_ack;
   logic             cfg_want;
   logic             cnt_req;
@@ -102,6 +103,7 @@ module csu #(
     .cfg_near      (cfg_near),
     .cfg_face_exp  (cfg_face_exp),
     .cfg_idle_time (cfg_idle_time),
+    .cfg_face_mask (cfg_face_mask),
     .cfg_ack       (cfg_ack),
     .cfg_want      (cfg_want),
     .cnt_req       (cnt_req),
@@ -114,6 +116,7 @@ module csu #(
 
   logic [31:0]          near_dist;
   logic [3:0]           face_exp;
+  logic [5:0]           face_mask;
   logic                 accept_enable;
   logic                 close;
   logic                 buffer_empty;
@@ -139,6 +142,7 @@ module csu #(
     .cfg_near      (cfg_near),
     .cfg_face_exp  (cfg_face_exp),
     .cfg_idle_time (cfg_idle_time),
+    .cfg_face_mask (cfg_face_mask),
     .cfg_ack       (cfg_ack),
     .cfg_want      (cfg_want),
     .cnt_req       (cnt_req),
@@ -146,6 +150,7 @@ module csu #(
     .cnt_ack       (cnt_ack),
     .near_dist     (near_dist),
     .face_exp      (face_exp),
+    .face_mask     (face_mask),
     .accept_enable (accept_enable),
     .close         (close),
     .buffer_empty  (buffer_empty),
@@ -328,6 +333,7 @@ module csu #(
       .vertices     (operand),
       .near_dist    (near_dist),
       .face_exp     (face_exp),
+      .face_enable  (face_mask[face]),
       .reach        (face_reach[face]),
       .clip         (face_clip[face])
     );

@@ -13,6 +13,7 @@ module csu_classify
   input  logic [287:0]                  vertices,
   input  logic [31:0]                   near_dist,
   input  logic [3:0]                    face_exp,
+  input  logic                          face_enable,
   output logic                          reach,
   output logic                          clip
 );
@@ -224,9 +225,11 @@ module csu_classify
   );
 
   // A face that is all behind is culled, so a clip needs only one vertex
-  // behind or one vertex outside the guard band
+  // behind or one vertex outside the guard band. A face that FACE_MASK
+  // disables is not reached; the enable is a term of this register's input,
+  // so the dispatcher's paths from reach gain nothing.
   always_ff @(posedge stage3_clk) begin
-    reach <= !nonfinite_q & !culled;
+    reach <= !nonfinite_q & !culled & face_enable;
     clip  <= (|behind_q) | !(&in_guard);
   end
 

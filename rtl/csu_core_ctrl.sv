@@ -16,6 +16,7 @@ module csu_core_ctrl #(
   input  logic [31:0]          cfg_near,
   input  logic [3:0]           cfg_face_exp,
   input  logic [15:0]          cfg_idle_time,
+  input  logic [5:0]           cfg_face_mask,
   output logic                 cfg_ack,
   output logic                 cfg_want,
 
@@ -27,6 +28,7 @@ module csu_core_ctrl #(
   // Applied configuration
   output logic [31:0]          near_dist,
   output logic [3:0]           face_exp,
+  output logic [5:0]           face_mask,
   output logic                 accept_enable,
   output logic                 close,
 
@@ -206,6 +208,7 @@ module csu_core_ctrl #(
   logic [31:0] hold_near;
   logic [3:0]  hold_face_exp;
   logic [15:0] hold_idle_time;
+  logic [5:0]  hold_face_mask;
 
   csu_clock_gate u_hold_gate (
     .clk         (clk),
@@ -220,6 +223,7 @@ module csu_core_ctrl #(
     hold_near      <= cfg_near;
     hold_face_exp  <= cfg_face_exp;
     hold_idle_time <= cfg_idle_time;
+    hold_face_mask <= cfg_face_mask;
   end
 
   // ---------------------------------------------------------------------------
@@ -240,6 +244,7 @@ module csu_core_ctrl #(
   always_ff @(posedge apply_clk) begin
     near_dist <= hold_near;
     face_exp  <= hold_face_exp;
+    face_mask <= hold_face_mask;
   end
 
   always_ff @(posedge clk) begin

@@ -22,6 +22,7 @@ module csu_regs (
   output logic [31:0]      cfg_near,
   output logic [3:0]       cfg_face_exp,
   output logic [15:0]      cfg_idle_time,
+  output logic [5:0]       cfg_face_mask,
   input  logic             cfg_ack,
   input  logic             cfg_want,
 
@@ -41,16 +42,18 @@ module csu_regs (
   localparam logic [7:0] ADDR_FACE_SIZE  = 8'h03;
   localparam logic [7:0] ADDR_IDLE_TIME  = 8'h04;
   localparam logic [7:0] ADDR_STATUS     = 8'h05;
+  localparam logic [7:0] ADDR_FACE_MASK  = 8'h06;
   localparam logic [7:0] ADDR_TRI_COUNT  = 8'h08;
   localparam logic [7:0] ADDR_REC_COUNT  = 8'h09;
   localparam logic [7:0] ADDR_DROP_COUNT = 8'h0A;
   localparam logic [7:0] ADDR_CLIP_COUNT = 8'h0B;
   localparam logic [7:0] ADDR_CULL_COUNT = 8'h0C;
 
-  localparam logic [31:0] BLOCK_ID     = 32'h43535501;
+  localparam logic [31:0] BLOCK_ID     = 32'h43535502;
   localparam logic [31:0] NEAR_RESET   = 32'h3DCCCCCD;
   localparam logic [3:0]  FACE_RESET   = 4'd10;
   localparam logic [15:0] IDLE_RESET   = 16'h0100;
+  localparam logic [5:0]  MASK_RESET   = 6'h3F;
 
   // ---------------------------------------------------------------------------
   // Crossings in
@@ -113,8 +116,10 @@ module csu_regs (
   logic write_flush;
 
   assign write_ctrl   = request & request_write & (request_addr == ADDR_CTRL);
+  // The configuration fields are CTRL to IDLE_TIME and FACE_MASK
   assign write_config = request & request_write
-                      & (request_addr >= ADDR_CTRL) & (request_addr <= ADDR_IDLE_TIME);
+                      & (((request_addr >= ADDR_CTRL) & (request_addr <= ADDR_IDLE_TIME))
+                         | (request_addr == ADDR_FACE_MASK));
   assign write_flush  = write_ctrl & request_wdata[1];
 
   // ---------------------------------------------------------------------------
@@ -126,6 +131,7 @@ module csu_regs (
   logic [31:0] near_dist;
   logic [3:0]  face_exp;
   logic [15:0] idle_time;
+  logic [5:0]  face_mask;
   logic        config_clk;
 
   csu_clock_gate u_config_gate (
@@ -142,6 +148,7 @@ module csu_regs (
       near_dist   <= NEAR_RESET;
       face_exp    <= FACE_RESET;
       idle_time   <= IDLE_RESET;
+      face_mask   <= MASK_RESET;
     end else begin
       if (write_ctrl) begin
         ctrl_enable <= request_wdata[0];
@@ -164,6 +171,9 @@ module csu_regs (
       end
       if (write_config & (request_addr == ADDR_IDLE_TIME)) begin
         idle_time <= request_wdata[15:0];
+      end
+      if (write_config & (request_addr == ADDR_FACE_MASK)) begin
+        face_mask <= request_wdata[5:0];
       end
     end
   end
@@ -285,6 +295,7 @@ module csu_regs (
     cfg_near      <= near_dist;
     cfg_face_exp  <= face_exp;
     cfg_idle_time <= idle_time;
+    cfg_face_mask <= face_mask;
   end
 
   // ---------------------------------------------------------------------------
@@ -335,6 +346,7 @@ module csu_regs (
       ADDR_FACE_SIZE:  read_value = {28'd0, face_exp};
       ADDR_IDLE_TIME:  read_value = {16'd0, idle_time};
       ADDR_STATUS:     read_value = {31'd0, pending};
+      ADDR_FACE_MASK:  read_value = {26'd0, face_mask};
       ADDR_TRI_COUNT:  read_value = count_copy[0];
       ADDR_REC_COUNT:  read_value = count_copy[1];
       ADDR_DROP_COUNT: read_value = count_copy[2];
