@@ -5,7 +5,7 @@
 EQUIV_TOOL    ?= eqcheck
 REF_TOOL      ?= gatesyn
 EQUIV_DIR     ?= build/equiv
-EQUIV_DEF     ?= $(FLOW_OUT)/eco/csu.def
+EQUIV_DEF     ?= $(FLOW_OUT)/patch/csu.def
 EQUIV_LIBS    ?= $(SLOW_LIBERTY)
 # The synthesis stages name the macros as cells, so their Liberty stands in
 # for the reference's boxes.

@@ -43,6 +43,13 @@ export LAYOUT_TREE_TCL     ?= tools/tree.tcl
 # rounds for near misses and hold.
 export ECO_SCRIPT          ?= tools/eco.tcl
 export ECO_EDITS           ?= tools/eco_edits.tcl
+
+# Functional ECO on the routed start (tools/patch.tcl): the layout tool
+# places the patch and routes its nets (follow_edits), then the routed
+# repair above mends every path that misses. PATCH_EDITS names edits after
+# the repair, if any are needed.
+export PATCH_SCRIPT        ?= tools/patch.tcl
+export PATCH_EDITS         ?=
 export ECO_ROUNDS          ?= 4
 export ECO_SETUP_MARGIN    ?= 5
 export ECO_HOLD_MARGIN     ?= 5
