@@ -16,11 +16,11 @@ include tools/tools.mk
 
 RTL_SOURCES = $(filter %_pkg.sv,$(VERILOG_FILES)) $(filter-out %_pkg.sv,$(VERILOG_FILES))
 
-.PHONY: all ci signoff signoff-checks synth floorplan place cts route eco final views pictures equivalence runs \
+.PHONY: all ci signoff signoff-checks synth floorplan place cts route eco start patch final views pictures equivalence runs \
         handoff-figures clean FORCE
 
 all: final views pictures handoff-power
-ci: eco equivalence
+ci: patch equivalence
 signoff: all signoff-checks
 
 # ----------------------------------------------------------------------------
@@ -70,6 +70,8 @@ place:     $(FLOW_DIR)/place/done
 cts:       $(FLOW_DIR)/cts/done
 route:     $(FLOW_DIR)/route/done
 eco:       $(FLOW_DIR)/eco/done
+start:     $(FLOW_DIR)/start/done
+patch:     $(FLOW_DIR)/patch/done
 final:     $(FLOW_DIR)/final/done
 views:     $(FLOW_DIR)/views/done
 pictures:  $(FLOW_DIR)/pictures/done
@@ -127,9 +129,61 @@ $(FLOW_DIR)/eco/done: $(FLOW_DIR)/eco/inputs.sha
 	$(call timed,eco,STAGE=eco $(call run_layout,$(ECO_SCRIPT),$(FLOW_DIR)/eco/eco.log))
 	@touch $@
 
+# ----------------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------------
+# The release layout is the routed database of release 1.2, rebuilt from this
+# repository's history, with the functional patch of the present RTL. The
+# stages floorplan to eco above build a layout of the present RTL from
+# scratch, which is not the release.
+
+START_COMMIT ?= 198d607
+START_SHA256 ?= 351f8d8a2f91f450
+START_WORK   ?= build/start
+PATCH_TCL    ?= $(FLOW_DIR)/patch/patch_edits.tcl
+export PATCH_TCL
+
+# Release 1.2's final database, checked against its sha256
+$(FLOW_DIR)/start/inputs.sha: FORCE
+	$(call stamp,$@,flow/start.sh,$(START_COMMIT) $(START_SHA256) "$$($(SYNTH_TOOL) --version)" "$$($(LAYOUT_TOOL) -version)")
+
+$(FLOW_DIR)/start/done: $(FLOW_DIR)/start/inputs.sha
+	$(call timed,start,flow/start.sh $(START_COMMIT) $(START_SHA256) $(START_WORK) $(FLOW_DIR)/start \
+	    > $(FLOW_DIR)/start/start.log 2>&1 || { tail -3 $(FLOW_DIR)/start/start.log; exit 1; })
+	@touch $@
+
+# The patch is computed from the netlists by register name
+# (flow/eco_patch.py), then placed, routed and repaired on the locked start
+# (tools/patch.tcl)
+$(FLOW_DIR)/patch/edits.sha: FORCE $(FLOW_DIR)/start/done $(FLOW_DIR)/synth/done
+	$(call stamp,$@,$(FLOW_DIR)/start/csu.v $(FLOW_DIR)/synth/csu.v flow/eco_patch.py,$(PATCH_PATTERNS) $(PATCH_RARE) '$(PATCH_INSERTED)')
+
+$(PATCH_TCL): $(FLOW_DIR)/patch/edits.sha
+	@echo "== patch edits"
+	@$(PYTHON_EXE) flow/eco_patch.py --new $(FLOW_DIR)/synth/csu.v --start $(FLOW_DIR)/start/csu.v \
+	  --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) --inserted $(PATCH_INSERTED) --patterns $(PATCH_PATTERNS) \
+	  --rare $(PATCH_RARE) --tcl $@.new --report $(FLOW_DIR)/patch/patch.txt > $(FLOW_DIR)/patch/patch.log 2>&1 \
+	  || { tail -3 $(FLOW_DIR)/patch/patch.log; exit 1; }
+	@mv $@.new $@
+	@cat $(FLOW_DIR)/patch/patch.log
+
+PATCH_SETTINGS = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(ECO_OPTIONS)' '$(LAYOUT_HOLD_ARGS)' \
+                 $(ECO_PORT_MARGIN)
+
+$(FLOW_DIR)/patch/inputs.sha: FORCE $(PATCH_TCL)
+	$(call stamp,$@,$(FLOW_DIR)/start/csu.odb $(PATCH_TCL) $(COMMON_SCRIPTS) flow/eco_apply.tcl $(PATCH_SCRIPT) \
+	    $(PATCH_EDITS),$(PATCH_SETTINGS))
+
+# The stage fails if the sign-off's [frozen] except list no longer names
+# exactly the cells that the patch removed and the registers it added.
+$(FLOW_DIR)/patch/done: $(FLOW_DIR)/patch/inputs.sha
+	$(call timed,patch,STAGE=patch $(call run_layout,$(PATCH_SCRIPT),$(FLOW_DIR)/patch/layout.log))
+	@$(PYTHON_EXE) flow/frozen_except.py --cells $(FLOW_DIR)/patch/patch_cells.txt --toml signoff/csu.toml
+	@touch $@
+
 # Fill, netlist, parasitics, constraints and the merged GDS
-$(FLOW_DIR)/final/inputs.sha: FORCE $(FLOW_DIR)/eco/done
-	$(call stamp,$@,$(FLOW_DIR)/eco/csu.odb $(COMMON_SCRIPTS) flow/final.tcl flow/gds_merge.py \
+$(FLOW_DIR)/final/inputs.sha: FORCE $(FLOW_DIR)/patch/done
+	$(call stamp,$@,$(FLOW_DIR)/patch/csu.odb $(COMMON_SCRIPTS) flow/final.tcl flow/gds_merge.py \
 	    $(SHIFT_SDC_FILE),$(FINAL_SETTINGS))
 
 $(FLOW_DIR)/final/done: $(FLOW_DIR)/final/inputs.sha
@@ -183,19 +237,22 @@ handoff-figures: views handoff-power $(IR_RUN)/report.json
 	@$(PYTHON_EXE) scripts/handoff_figures.py --lef $(HANDOFF_DIR)/csu.lef --layout $(FLOW_DIR)/final/csu.odb \
 	  --ports $(foreach corner,$(VIEW_CORNERS),$(corner)=$(FLOW_DIR)/views/ports_$(corner).txt) \
 	  --views-log $(FIGURES_DIR)/views.log --power $(HANDOFF_DIR)/csu_power.txt --ir $(IR_RUN)/report.json \
-	  --scan-log $(FLOW_DIR)/place/place.log --output $(HANDOFF_DIR)/figures.txt
+	  --scan-log $(FLOW_DIR)/start/place.log --output $(HANDOFF_DIR)/figures.txt
 
-# Pictures of the placed and routed layouts
+# Pictures of the routed layout and of the patch's area
 $(FLOW_DIR)/pictures/inputs.sha: FORCE $(FLOW_DIR)/final/done
-	$(call stamp,$@,$(FLOW_DIR)/place/csu.def $(FLOW_DIR)/eco/csu.def flow/picture.tcl,)
+	$(call stamp,$@,$(FLOW_DIR)/patch/csu.def $(FLOW_DIR)/patch/patch_cells.txt flow/picture.tcl \
+	    flow/patch_picture.py,)
 
 $(FLOW_DIR)/pictures/done: $(FLOW_DIR)/pictures/inputs.sha
-	$(call timed,pictures,for stage in place eco; do \
-	    STAGE=pictures PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	    > $(FLOW_DIR)/pictures/$$stage.log 2>&1 || exit 1; \
-	    convert $(FLOW_DIR)/pictures/csu_$$stage.png -resize 800x -colors 32 $(FLOW_DIR)/pictures/csu_$${stage}_small.png \
-	    || exit 1; done)
+	$(call timed,pictures,STAGE=pictures QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/pictures/routed.log 2>&1 && \
+	    $(PYTHON_EXE) flow/patch_picture.py $(FLOW_DIR)/patch/csu.def $(FLOW_DIR)/patch/patch_cells.txt \
+	      $(FLOW_DIR)/pictures/csu_patch.svg > $(FLOW_DIR)/pictures/patch.log 2>&1 && \
+	    convert $(FLOW_DIR)/pictures/csu_patch.svg $(FLOW_DIR)/pictures/csu_patch.png && \
+	    for view in routed patch; do \
+	      convert $(FLOW_DIR)/pictures/csu_$$view.png -resize 800x -colors 32 $(FLOW_DIR)/pictures/csu_$${view}_small.png \
+	      || exit 1; done)
 	@touch $@
 
 # Proof of the synthesized netlist against the RTL
@@ -229,8 +286,8 @@ signoff-checks: all
 # small placement and routed pictures to runs/.
 runs: pictures
 	@tclsh flow/run_table.tcl $(FLOW_DIR) runs/runs.csv "$(RUN_NAME)"
-	@cp $(FLOW_DIR)/pictures/csu_place_small.png runs/csu_place.png
-	@cp $(FLOW_DIR)/pictures/csu_eco_small.png runs/csu_routed.png
+	@cp $(FLOW_DIR)/pictures/csu_routed_small.png runs/csu_routed.png
+	@cp $(FLOW_DIR)/pictures/csu_patch_small.png runs/csu_patch.png
 
 clean:
 	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)

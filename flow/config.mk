@@ -155,6 +155,15 @@ export VT_RECOVERY_THRESHOLD = 20
 export VT_RECOVERY_BATCH     = 2000
 export VT_RECOVERY_SETUP_MARGIN = 15
 
+# Functional ECO. The patch tells changed end points and reusable start nets
+# apart by the values of 65,536 random patterns. A net that is 1 (or 0) in
+# fewer than 512 of them, such as a wide address decode, is never taken from
+# the start, because a rare value says too little about its function. The
+# scan outputs are rewired after synthesis and are not compared.
+export PATCH_PATTERNS     = 65536
+export PATCH_RARE         = 512
+export PATCH_INSERTED     = scan_out*
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source flow/lib.tcl
 
-load_stage eco
+load_stage patch
 set_layer_parasitics
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
@@ -22,4 +22,4 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/csu.spef
 read_spef $stage_dir/csu.spef
 
-report_stage [list drc_markers [drc_count $flow_dir/eco/drc.rpt]]
+report_stage [list drc_markers [drc_count $flow_dir/patch/drc.rpt]]

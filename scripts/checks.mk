@@ -17,8 +17,8 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 # ----------------------------------------------------------------------------
 
 CHECK_SYNTH     ?= $(FLOW_OUT)/synth/csu.v
-CHECK_PLACE_DEF ?= $(FLOW_OUT)/place/csu.def
-CHECK_ROUTE_DEF ?= $(FLOW_OUT)/eco/csu.def
+CHECK_PLACE_DEF ?= $(FLOW_OUT)/start/place.def
+CHECK_ROUTE_DEF ?= $(FLOW_OUT)/patch/csu.def
 CHECK_FINAL_DEF ?= $(FLOW_OUT)/final/csu.def
 CHECK_NETLIST   ?= $(FLOW_OUT)/final/csu.v
 CHECK_SDC       ?= constraints/csu_func.sdc
@@ -219,7 +219,7 @@ own-checks: check-floorplan check-clocks check-vt check-gating check-utilisation
 # Hold buffers by endpoint, and the hold misses without them, per mode
 # ----------------------------------------------------------------------------
 
-HOLD_REPORT_DB ?= $(FLOW_OUT)/eco/csu.odb
+HOLD_REPORT_DB ?= $(FLOW_OUT)/patch/csu.odb
 
 report-hold-buffers:
 	@mkdir -p $(CHECK_OUT)

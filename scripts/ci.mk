@@ -10,7 +10,7 @@ include scripts/random_start.mk
 
 CI_JOBS        ?= 4
 CI_LOGS        ?= build/ci
-CI_FLOW_TARGET ?= eco
+CI_FLOW_TARGET ?= patch
 
 ci_signoff = signoff run signoff/csu.toml -j $(CI_JOBS)
 
@@ -41,7 +41,7 @@ ci-flow:
 
 # Macros, supplies, routing and slack of the routed layout, before fill
 ci-route:
-	$(ci_signoff) --only macros,grid,routing,slack -D stage=eco --out build/signoff_route
+	$(ci_signoff) --only macros,grid,routing,slack -D stage=patch --out build/signoff_route
 
 ci-early:
 	$(ci_signoff) --early $(CHECK_PLACE_DEF) --out build/signoff_early

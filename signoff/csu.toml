@@ -17,6 +17,133 @@ def   = "build/flow/$stage/csu.def"
 gds   = "build/flow/final/csu.gds"
 
 # ---------------------------------------------------------------------------
+# Functional ECO
+# ---------------------------------------------------------------------------
+
+# The layout is release 1.2's routed database with the FACE_MASK patch
+# (make start, make patch).
+[frozen]
+start  = "build/flow/start/csu.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the patch removes the start cells of the cones it replaces (dead once their end points take the new logic) and adds the FACE_MASK registers to the clock tree, each on the leaf net of its nearest register behind the same clock gate"
+# except list: written by flow/frozen_except.py from the patch record
+except = [
+    "g_face[0].u_classify._1493_",
+    "g_face[0].u_classify._1826_",
+    "g_face[0].u_classify._1828_",
+    "g_face[0].u_classify._1829_",
+    "g_face[0].u_classify._1830_",
+    "g_face[0].u_classify._1831_",
+    "g_face[0].u_classify._2078_",
+    "g_face[1].u_classify._1478_",
+    "g_face[1].u_classify._1479_",
+    "g_face[1].u_classify._1551_",
+    "g_face[1].u_classify._1806_",
+    "g_face[1].u_classify._1807_",
+    "g_face[1].u_classify._1808_",
+    "g_face[1].u_classify._1810_",
+    "g_face[1].u_classify._1811_",
+    "g_face[1].u_classify._1815_",
+    "g_face[1].u_classify._1816_",
+    "g_face[1].u_classify._1817_",
+    "g_face[1].u_classify._1818_",
+    "g_face[1].u_classify._1819_",
+    "g_face[2].u_classify._1606_",
+    "g_face[2].u_classify._1607_",
+    "g_face[2].u_classify._1609_",
+    "g_face[2].u_classify._1615_",
+    "g_face[2].u_classify._1616_",
+    "g_face[2].u_classify._1618_",
+    "g_face[2].u_classify._1619_",
+    "g_face[2].u_classify._1620_",
+    "g_face[2].u_classify._1621_",
+    "g_face[3].u_classify._1961_",
+    "g_face[3].u_classify._1962_",
+    "g_face[3].u_classify._2045_",
+    "g_face[3].u_classify._2046_",
+    "g_face[3].u_classify._2154_",
+    "g_face[4].u_classify._1544_",
+    "g_face[4].u_classify._1547_",
+    "g_face[4].u_classify._2176_",
+    "g_face[4].u_classify._2177_",
+    "g_face[4].u_classify._2179_",
+    "g_face[4].u_classify._2180_",
+    "g_face[4].u_classify._2181_",
+    "g_face[4].u_classify._2182_",
+    "g_face[4].u_classify._2184_",
+    "g_face[4].u_classify._2185_",
+    "g_face[4].u_classify._2186_",
+    "g_face[5].u_classify._1574_",
+    "g_face[5].u_classify._2150_",
+    "g_face[5].u_classify._2151_",
+    "g_face[5].u_classify._2153_",
+    "g_face[5].u_classify._2155_",
+    "g_face[5].u_classify._2156_",
+    "g_face[5].u_classify._2158_",
+    "g_face[5].u_classify._2159_",
+    "g_face[5].u_classify._2160_",
+    "u_regs._0983_",
+    "u_regs._1053_",
+    "u_regs._1055_",
+    "u_regs._1057_",
+    "u_regs._1058_",
+    "u_regs._1087_",
+    "u_regs._1088_",
+    "u_regs._1089_",
+    "u_regs._1090_",
+    "u_regs._1091_",
+    "u_regs._1092_",
+    "u_regs._1093_",
+    "u_regs._1094_",
+    "u_regs._1095_",
+    "u_regs._1096_",
+    "u_regs._1114_",
+    "u_regs._1126_",
+    "u_regs._1127_",
+    "u_regs._1128_",
+    "u_regs._1129_",
+    "u_regs._1184_",
+    "u_regs._1185_",
+    "u_regs._1186_",
+    "u_regs._1187_",
+    "u_regs._1188_",
+    "u_regs._1189_",
+    "u_regs._1254_",
+    "u_regs._1255_",
+    "u_regs._1256_",
+    "u_regs._1257_",
+    "u_regs._1259_",
+    "u_regs._1276_",
+    "u_regs._1277_",
+    "u_regs._1280_",
+    "u_core_ctrl.face_mask[0]$_DFF_P_",
+    "u_core_ctrl.face_mask[1]$_DFF_P_",
+    "u_core_ctrl.face_mask[2]$_DFF_P_",
+    "u_core_ctrl.face_mask[3]$_DFF_P_",
+    "u_core_ctrl.face_mask[4]$_DFF_P_",
+    "u_core_ctrl.face_mask[5]$_DFF_P_",
+    "u_core_ctrl.hold_face_mask[0]$_DFF_P_",
+    "u_core_ctrl.hold_face_mask[1]$_DFF_P_",
+    "u_core_ctrl.hold_face_mask[2]$_DFF_P_",
+    "u_core_ctrl.hold_face_mask[3]$_DFF_P_",
+    "u_core_ctrl.hold_face_mask[4]$_DFF_P_",
+    "u_core_ctrl.hold_face_mask[5]$_DFF_P_",
+    "u_regs.cfg_face_mask[0]$_DFF_P_",
+    "u_regs.cfg_face_mask[1]$_DFF_P_",
+    "u_regs.cfg_face_mask[2]$_DFF_P_",
+    "u_regs.cfg_face_mask[3]$_DFF_P_",
+    "u_regs.cfg_face_mask[4]$_DFF_P_",
+    "u_regs.cfg_face_mask[5]$_DFF_P_",
+    "u_regs.face_mask[0]$_DFFE_PP_",
+    "u_regs.face_mask[1]$_DFFE_PP_",
+    "u_regs.face_mask[2]$_DFFE_PP_",
+    "u_regs.face_mask[3]$_DFFE_PP_",
+    "u_regs.face_mask[4]$_DFFE_PP_",
+    "u_regs.face_mask[5]$_DFFE_PP_",
+]
+# end of except list
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
@@ -60,7 +187,7 @@ reason = "request, acknowledge and configuration-wanted levels of the two four-p
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.cfg_enable", "u_regs.cfg_flush", "u_regs.cfg_near", "u_regs.cfg_face_exp",
-          "u_regs.cfg_idle_time", "u_core_ctrl.cnt_value"]
+          "u_regs.cfg_idle_time", "u_regs.cfg_face_mask", "u_core_ctrl.cnt_value"]
 reason = "snapshots held while their request is up, copied only after the synchronised request"
 
 # ---------------------------------------------------------------------------
