@@ -67,16 +67,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=single",
-      "+test=oneface",
-      "+test=mixed_guard",
+      "+test=single,oneface",
+      "+test=mixed_guard,reconfig",
       "+test=flush_idle",
-      "+test=reconfig",
-      "+test=regs",
+      "+test=regs,reg_reset",
       "+test=resets",
-      "+test=reg_reset",
       "+test=idle",
-      "+test=halfrate"
+      "+test=halfrate",
+      "+test=face_mask",
+      "+test=mask_change",
+      "+test=mask_resets"
     ]
   },
   "spec": "doc/specification.rst",

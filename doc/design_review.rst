@@ -12,7 +12,11 @@ Design Review Table
 The plan was reviewed against the requirements before design work started.
 Each finding below was shown with a failing case, and the plan was changed
 where a fix is listed. The last column names the test or run that covers the
-finding. Bench runs are named by their plusargs (``+test=NAME``).
+finding. Bench runs are named by their tests (``+test=NAME``). Since
+release 1.3 a run may hold several tests, each started from both resets,
+and the tests ``single`` and ``oneface``, ``mixed_guard`` and ``reconfig``,
+and ``regs`` and ``reg_reset`` share a run each, because sign-off takes at
+most 12 runs.
 
 .. list-table::
    :header-rows: 1

@@ -161,6 +161,21 @@ def check_hand_cases():
     check(model.near_register(0x00000123) == 0x00800000, 'NEAR denormal')
     check(model.face_size_register(2) == 4 and model.face_size_register(15) == 12
           and model.face_size_register(7) == 7, 'FACE_SIZE clamp')
+    check(model.face_mask_register(0xFFFFFFFF) == 0x3F and model.face_mask_register(0x40) == 0
+          and model.face_mask_register(0x15) == 0x15, 'FACE_MASK bits 31 to 6')
+
+    # Counters under a mask: with face 0 alone only the six-face triangle
+    # reaches a face, and the area cull on face 4 is no longer counted
+    result = model.run_case(words, face_mask=0x01)
+    check([len(records) for records in result.faces] == [1, 0, 0, 0, 0, 0],
+          'masked counters case: face record counts %s' % [len(r) for r in result.faces])
+    check((result.drop_count, result.clip_count, result.cull_count) == (4, 1, 0),
+          'masked counters case: drop %d clip %d cull %d'
+          % (result.drop_count, result.clip_count, result.cull_count))
+    result = model.run_case(words, face_mask=0)
+    check(result.record_count == 0 and result.drop_count == len(words)
+          and result.clip_count == 0 and result.cull_count == 0,
+          'mask 0 drops every triangle')
 
 
 # ---------------------------------------------------------------------------
@@ -280,6 +295,8 @@ def check_records():
 def hex_widths(folder):
     widths = {'tri.hex': 80, 'info.hex': 8}
     widths.update({'face%d.hex' % face: 128 for face in range(NUM_FACES)})
+    if os.path.isfile(os.path.join(folder, 'count.hex')):
+        widths['count.hex'] = 8
     bad = []
     for name, width in widths.items():
         with open(os.path.join(folder, name)) as stream:
@@ -293,14 +310,15 @@ def hex_widths(folder):
 def load_case(name):
     folder = os.path.join(CASES_DIR, name)
     words, info, faces = model.read_case(folder)
-    result = model.run_case(words, info[7], info[8])
+    result = model.run_case(words, info[7], info[8], model.case_face_mask(info))
     return folder, words, info, faces, result
 
 
 def check_case_common(name):
     folder, words, info, faces, result = load_case(name)
     check(not hex_widths(folder), '%s: bad hex lines in %s' % (name, hex_widths(folder)))
-    check(len(info) == 16 and info[13:] == [0, 0, 0], '%s: info.hex layout' % name)
+    check(len(info) == 16 and info[13] <= 0x3F and info[14:] == [0, 0],
+          '%s: info.hex layout' % name)
     check(result.faces == faces, '%s: face files differ from the model' % name)
     check(result.info_words() == info, '%s: info.hex differs from the model: %s'
           % (name, [hex(value) for value in info]))
@@ -431,6 +449,46 @@ def check_reconfig():
           'reconfig: %d triangles changed by the configuration' % changed)
 
 
+# The mask cases are one set of triangles under every mask. A face keeps
+# exactly its records of the full mask or none, and the count file agrees
+# with the counters.
+def check_masks():
+    names = sorted(os.listdir(os.path.join(CASES_DIR, 'masks')))
+    check(len(names) >= 14, 'masks: only %d cases' % len(names))
+    full = load_case('masks/3f')
+    check(full[2][13] == 0, 'masks/3f: disabled faces %d' % full[2][13])
+    seen = set()
+    for name in names:
+        folder = 'masks/' + name
+        words, info, result = check_case_common(folder)
+        face_mask = model.case_face_mask(info)
+        seen.add(face_mask)
+        check(name == '%02x' % face_mask, '%s: holds mask %02x' % (folder, face_mask))
+        check(words == full[1], '%s: triangles differ from masks/3f' % folder)
+        for face in range(NUM_FACES):
+            wanted = full[3][face] if face_mask >> face & 1 else []
+            check(result.faces[face] == wanted, '%s: face %d records' % (folder, face))
+        counts = model.read_hex(os.path.join(CASES_DIR, folder, 'count.hex'))
+        check(counts == result.count_words(), '%s: count.hex differs from the model' % folder)
+        check(sum(word & 1 for word in counts) == info[9]
+              and sum(word >> 4 for word in counts) == info[11],
+              '%s: count.hex against DROP_COUNT and CULL_COUNT' % folder)
+    wanted = {0x00, 0x3F} | {0x3F ^ 1 << face for face in range(NUM_FACES)} \
+        | {1 << face for face in range(NUM_FACES)}
+    check(wanted <= seen, 'masks: missing %s' % sorted(wanted - seen))
+
+    # Classes that the masks must see on every face
+    info = full[2]
+    check(info[9] > 0 and info[10] > 0 and info[11] > 0,
+          'masks/3f: drops, clips and culls %s' % info[9:12])
+    for face in range(NUM_FACES):
+        kinds = set(triangle.outcomes[face] for triangle in full[4].per_triangle)
+        check({SETUP, CLIP, CULL} <= kinds, 'masks/3f: face %d outcomes %s' % (face, kinds))
+    reach = [len(triangle.reached) for triangle in full[4].per_triangle]
+    check(all(reach.count(count) > 0 for count in (0, 1, 2, 3, 6)),
+          'masks/3f: a reach count of 0, 1, 2, 3 or 6 faces is missing')
+
+
 def check_cases():
     for name in CASE_NAMES:
         if not os.path.isfile(os.path.join(CASES_DIR, name, 'info.hex')):
@@ -443,6 +501,7 @@ def check_cases():
     check_guard('guard_small', 4)
     check_guard('guard_large', 12)
     check_reconfig()
+    check_masks()
 
     size = sum(os.path.getsize(os.path.join(root, name))
                for root, dirs, names in os.walk(CASES_DIR) for name in names)

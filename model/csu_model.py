@@ -19,6 +19,7 @@ NUM_FACES         = 6
 FACE_NAMES        = ('+X', '-X', '+Y', '-Y', '+Z', '-Z')
 DEFAULT_NEAR      = 0x3DCCCCCD
 DEFAULT_FACE_SIZE = 10
+DEFAULT_FACE_MASK = 0x3F
 TRIANGLE_BITS     = 320
 RECORD_BITS       = 512
 PRIM_ID_MASK      = (1 << 30) - 1
@@ -58,6 +59,10 @@ def near_register(written):
 
 def face_size_register(written):
     return min(max(written & 0xF, 4), 12)
+
+
+def face_mask_register(written):
+    return written & DEFAULT_FACE_MASK
 
 
 # ---------------------------------------------------------------------------
@@ -175,27 +180,32 @@ def classify(vertices, near, face_exp):
 
 class TriangleResult:
 
-    def __init__(self, classes, outcomes, records):
+    def __init__(self, classes, outcomes, records, face_mask=DEFAULT_FACE_MASK):
         self.classes = classes
         self.outcomes = outcomes
         self.records = records
+        self.face_mask = face_mask
 
     @property
     def reached(self):
-        return [face for face in range(NUM_FACES) if self.classes[face] != CULL]
+        return [face for face in range(NUM_FACES)
+                if self.classes[face] != CULL and self.face_mask >> face & 1]
 
     @property
     def dropped(self):
         return not self.reached
 
 
-def process_triangle(word, near=DEFAULT_NEAR, face_exp=DEFAULT_FACE_SIZE):
+# A face that FACE_MASK disables is not reached: it gets no record and
+# counts in no counter, whatever its class
+def process_triangle(word, near=DEFAULT_NEAR, face_exp=DEFAULT_FACE_SIZE,
+                     face_mask=DEFAULT_FACE_MASK):
     vertices, prim_id, cull_mode = decode_triangle(word)
     classes = classify(vertices, near, face_exp)
     outcomes = [NONE] * NUM_FACES
     records = [None] * NUM_FACES
     for face in range(NUM_FACES):
-        if classes[face] == CULL:
+        if classes[face] == CULL or not face_mask >> face & 1:
             continue
         frames = tuple(bits for vertex in vertices
                        for bits in face_frame(face, vertex))
@@ -209,14 +219,15 @@ def process_triangle(word, near=DEFAULT_NEAR, face_exp=DEFAULT_FACE_SIZE):
             outcomes[face] = CULL
         else:
             raise ValueError('lane returned %r for face %d' % (kind, face))
-    return TriangleResult(classes, outcomes, records)
+    return TriangleResult(classes, outcomes, records, face_mask)
 
 
 class CaseResult:
 
-    def __init__(self, near, face_exp):
+    def __init__(self, near, face_exp, face_mask=DEFAULT_FACE_MASK):
         self.near = near
         self.face_exp = face_exp
+        self.face_mask = face_mask
         self.triangles = 0
         self.faces = [[] for face in range(NUM_FACES)]
         self.drop_count = 0
@@ -242,20 +253,32 @@ class CaseResult:
                 if outcome == CLIP:
                     self.clip_count += 1
 
+    # Line 13 holds the disabled faces, so a case at the reset mask has 0
     def info_words(self):
         words = [self.triangles]
         words += [len(records) for records in self.faces]
         words += [self.near, self.face_exp, self.drop_count,
-                  self.clip_count, self.cull_count, self.record_count]
+                  self.clip_count, self.cull_count, self.record_count,
+                  ~self.face_mask & DEFAULT_FACE_MASK]
         words += [0] * (16 - len(words))
         return [word & 0xFFFFFFFF for word in words]
 
+    # One word a triangle: bit 0 dropped, bits [6:4] area culls
+    def count_words(self):
+        return [int(triangle.dropped) | triangle.outcomes.count(CULL) << 4
+                for triangle in self.per_triangle]
 
-def run_case(words, near=DEFAULT_NEAR, face_exp=DEFAULT_FACE_SIZE):
-    result = CaseResult(near, face_exp)
+
+def run_case(words, near=DEFAULT_NEAR, face_exp=DEFAULT_FACE_SIZE,
+             face_mask=DEFAULT_FACE_MASK):
+    result = CaseResult(near, face_exp, face_mask)
     for word in words:
-        result.add(process_triangle(word, near, face_exp))
+        result.add(process_triangle(word, near, face_exp, face_mask))
     return result
+
+
+def case_face_mask(info):
+    return ~info[13] & DEFAULT_FACE_MASK
 
 
 # ---------------------------------------------------------------------------
@@ -280,7 +303,7 @@ def read_case(folder):
     return words, info, faces
 
 
-def write_case(folder, words, result):
+def write_case(folder, words, result, counts=False):
     os.makedirs(folder, exist_ok=True)
 
     def write(name, values, bits):
@@ -292,6 +315,8 @@ def write_case(folder, words, result):
     for face in range(NUM_FACES):
         write('face%d.hex' % face, result.faces[face], RECORD_BITS)
     write('info.hex', result.info_words(), 32)
+    if counts:
+        write('count.hex', result.count_words(), 32)
 
 
 # ---------------------------------------------------------------------------
@@ -304,6 +329,7 @@ def summary():
              '  %-28s %s' % ('faces', ' '.join(FACE_NAMES)),
              '  %-28s 0x%08X' % ('default NEAR', DEFAULT_NEAR),
              '  %-28s %d' % ('default FACE_SIZE', DEFAULT_FACE_SIZE),
+             '  %-28s 0x%02X' % ('default FACE_MASK', DEFAULT_FACE_MASK),
              '  operators of one lane setup']
     for name, count in csu_lane.OPERATOR_COUNT.items():
         lines.append('    %-26s %d' % (name, count))

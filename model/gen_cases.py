@@ -109,19 +109,23 @@ def swap_winding(vertices):
 class Case:
 
     def __init__(self, name, near=model.DEFAULT_NEAR,
-                 face_exp=model.DEFAULT_FACE_SIZE, prim_base=0):
+                 face_exp=model.DEFAULT_FACE_SIZE, prim_base=0,
+                 face_mask=model.DEFAULT_FACE_MASK, counts=False):
         self.name = name
         self.near = near
         self.face_exp = face_exp
+        self.face_mask = face_mask
+        self.counts = counts
         self.prim_base = prim_base
         self.words = []
-        self.result = model.CaseResult(near, face_exp)
+        self.result = model.CaseResult(near, face_exp, face_mask)
         self.record_counts = [0] * NUM_FACES
 
     def trial(self, vertices, cull_mode=0):
         prim_id = (self.prim_base + len(self.words)) & model.PRIM_ID_MASK
         word = model.encode_triangle(vertices, prim_id, cull_mode)
-        return word, model.process_triangle(word, self.near, self.face_exp)
+        return word, model.process_triangle(word, self.near, self.face_exp,
+                                            self.face_mask)
 
     def accept(self, word, outcome):
         self.words.append(word)
@@ -137,7 +141,7 @@ class Case:
 
     def write(self):
         model.write_case(os.path.join(CASES_DIR, self.name), self.words,
-                         self.result)
+                         self.result, self.counts)
 
 
 def setups_only(outcome):
@@ -666,6 +670,70 @@ def make_depth_ties():
 
 
 # ---------------------------------------------------------------------------
+# masks
+# ---------------------------------------------------------------------------
+
+# Each face disabled alone, every face, one face left, and three mixed masks
+MASKS = (0x3F, 0x3E, 0x3D, 0x3B, 0x37, 0x2F, 0x1F, 0x00,
+         0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x15, 0x2A, 0x0C)
+
+
+def mask_pool():
+    # Setups, clips and area culls on every face, triangles on two, three
+    # and six faces, and triangles that reach no face, in a shuffled order
+    rng = random.Random(1011)
+    case = Case('masks/3f', prim_base=0x0B00000, counts=True)
+    plan = []
+    for face in range(NUM_FACES):
+        plan += [('single', face, 0)] * 10 + [('single', face, 3)] * 3
+        plan += [('near', face, 0)] * 3
+    plan += [('edge', None, 0)] * 24 + [('corner', None, 0)] * 12
+    plan += [('six', None, 0)] * 6 + [('nonfinite', None, 0)] * 4
+    plan += [('behind', None, 0)] * 4
+    rng.shuffle(plan)
+
+    for kind, face, cull_mode in plan:
+        if kind == 'single':
+            size = pixel_size(rng, case.face_exp, 2.0, 30.0)
+            vertices = face_triangle(rng, face, inner_centre(rng, size), size,
+                                     random_depth(rng))
+        elif kind == 'near':
+            while True:
+                vertices = near_crossing_triangle(rng)
+                word, outcome = case.trial(vertices)
+                if outcome.outcomes[face] == CLIP:
+                    break
+        elif kind == 'edge':
+            vertices = face_triangle(rng, rng.randrange(NUM_FACES),
+                                     edge_centre(rng, rng.randrange(4), 0.02),
+                                     pixel_size(rng, 10, 4.0, 40.0), random_depth(rng))
+        elif kind == 'corner':
+            vertices = face_triangle(rng, rng.randrange(NUM_FACES),
+                                     corner_centre(rng, 0.01),
+                                     pixel_size(rng, 10, 4.0, 40.0), random_depth(rng))
+        elif kind == 'six':
+            vertices = six_face_triangle(rng)
+        elif kind == 'nonfinite':
+            vertices = nonfinite_triangle(rng)
+        else:
+            vertices = behind_triangle(rng)
+        case.add(vertices, cull_mode)
+    return case.words
+
+
+def make_masks():
+    words = mask_pool()
+    cases = []
+    for face_mask in MASKS:
+        case = Case('masks/%02x' % face_mask, face_mask=face_mask, counts=True)
+        for word in words:
+            case.accept(word, model.process_triangle(word, case.near, case.face_exp,
+                                                     face_mask))
+        cases.append(case)
+    return cases
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -680,18 +748,20 @@ BUILDERS = {
     'bounds':      make_bounds,
     'extremes':    make_extremes,
     'depth_ties':  make_depth_ties,
+    'masks':       make_masks,
 }
 
 
 def main(names):
     for name in names or BUILDERS:
-        case = BUILDERS[name]()
-        case.write()
-        result = case.result
-        print('%-12s triangles %5d  records %5d  faces %s  drop %d  clip %d  cull %d'
-              % (name, result.triangles, result.record_count,
-                 [len(records) for records in result.faces],
-                 result.drop_count, result.clip_count, result.cull_count))
+        built = BUILDERS[name]()
+        for case in built if isinstance(built, list) else [built]:
+            case.write()
+            result = case.result
+            print('%-12s triangles %5d  records %5d  faces %s  drop %d  clip %d  cull %d'
+                  % (case.name, result.triangles, result.record_count,
+                     [len(records) for records in result.faces],
+                     result.drop_count, result.clip_count, result.cull_count))
 
 
 if __name__ == '__main__':

@@ -90,7 +90,7 @@ module csu (
   // Register domain
   // ---------------------------------------------------------------------------
 
-  logic [31:0] r_ctrl, r_near, r_size, r_idle;
+  logic [31:0] r_ctrl, r_near, r_size, r_idle, r_mask;
   logic        r_pending;
   int          r_write_seq, r_snap_seq;
   logic        r_req, r_flush_sent;
@@ -119,6 +119,7 @@ module csu (
     need_sync <= {need_sync[0], c_need};
     if (reg_rst) begin
       r_ctrl <= 32'h1; r_near <= 32'h3DCC_CCCD; r_size <= 32'd10; r_idle <= 32'h100;
+      r_mask <= 32'h3F;
       r_pending <= 1'b0; r_write_seq <= 1; r_snap_seq <= 0; r_req <= 1'b0;
       q_req <= 1'b0; busy1 <= 1'b0; ack_q <= 1'b0; reg_rdata <= '0;
       copy <= '{default: '0}; copy_timer <= 0;
@@ -138,20 +139,22 @@ module csu (
             8'h02: r_near <= near_value(q_wdata);
             8'h03: r_size <= q_wdata[3:0] < 4 ? 32'd4 : q_wdata[3:0] > 12 ? 32'd12 : {28'b0, q_wdata[3:0]};
             8'h04: r_idle <= {16'b0, q_wdata[15:0]};
+            8'h06: r_mask <= {26'b0, q_wdata[5:0]};
             default: ;
           endcase
-          if (q_addr >= 8'h01 && q_addr <= 8'h04) begin
+          if ((q_addr >= 8'h01 && q_addr <= 8'h04) || q_addr == 8'h06) begin
             r_pending   <= 1'b1;
             r_write_seq <= r_write_seq + 1;
           end
         end else begin
           case (q_addr)
-            8'h00: reg_rdata <= 32'h4353_5501;
+            8'h00: reg_rdata <= 32'h4353_5502;
             8'h01: reg_rdata <= r_ctrl;
             8'h02: reg_rdata <= r_near;
             8'h03: reg_rdata <= r_size;
             8'h04: reg_rdata <= r_idle;
             8'h05: reg_rdata <= {31'b0, r_pending};
+            8'h06: reg_rdata <= r_mask;
             8'h08: reg_rdata <= copy[0];
             8'h09: reg_rdata <= copy[1];
             8'h0A: reg_rdata <= copy[2];

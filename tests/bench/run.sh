@@ -19,8 +19,8 @@ if [ "${1:-}" = "--stub" ]; then
 fi
 filters=("$@")
 
-out=build/bench/rtl
-[ "$stub" = 1 ] && out=build/bench/stub
+out=${BENCH_OUT:-build/bench}/rtl
+[ "$stub" = 1 ] && out=${BENCH_OUT:-build/bench}/stub
 mkdir -p "$out/logs"
 
 # ---------------------------------------------------------------------------
