@@ -10,6 +10,7 @@ CASE_FILES  = $(filter-out %/mini_csu.tcl %/case_io.tcl,$(wildcard tests/cases/c
 # The mini layout stands in for every input of the checks.
 case_inputs = CHECK_OUT=$(CASE_DIR)/$(1) CHECK_SYNTH=$(CASE_DIR)/good.v \
               CHECK_PLACE_DEF=$(CASE_DIR)/$(1).def CHECK_ROUTE_DEF=$(CASE_DIR)/$(1).def \
+              CHECK_LAYOUT_DEF=$(CASE_DIR)/$(1).def \
               CHECK_FINAL_DEF=$(CASE_DIR)/$(1).def CHECK_NETLIST=$(CASE_DIR)/$(1).v \
               CHECK_SDC=tests/cases/checks/mini.sdc CHECK_LIBS='$(CASE_LIBS)' \
               CHECK_HALO_UM=1 CHECK_MIN_LAYER=M2 CHECK_MAX_LAYER=M7 \

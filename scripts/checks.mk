@@ -19,6 +19,9 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 CHECK_SYNTH     ?= $(FLOW_OUT)/synth/csu.v
 CHECK_PLACE_DEF ?= $(FLOW_OUT)/start/place.def
 CHECK_ROUTE_DEF ?= $(FLOW_OUT)/patch/csu.def
+# Floorplan and chains are checked on the patched layout, whose chains hold
+# the registers that the patch stitched in; placement is that of the start.
+CHECK_LAYOUT_DEF ?= $(CHECK_ROUTE_DEF)
 CHECK_FINAL_DEF ?= $(FLOW_OUT)/final/csu.def
 CHECK_NETLIST   ?= $(FLOW_OUT)/final/csu.v
 CHECK_SDC       ?= constraints/csu_func.sdc
@@ -62,7 +65,7 @@ check_env = CHECK_LEFS='$(CHECK_LEFS)' CHECK_THREADS=$(CHECK_THREADS)
 check-floorplan:
 	@mkdir -p $(CHECK_OUT)
 	@status=0; \
-	$(check_env) CHECK_DEF=$(CHECK_PLACE_DEF) CHECK_HALO_UM='$(CHECK_HALO_UM)' \
+	$(check_env) CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_HALO_UM='$(CHECK_HALO_UM)' \
 	CHECK_CHANNEL_UM=$(CHECK_CHANNEL_UM) CHECK_CHAINS=$(CHECK_CHAINS) \
 	CHECK_MIN_LAYER='$(CHECK_MIN_LAYER)' CHECK_MAX_LAYER='$(CHECK_MAX_LAYER)' \
 	$(call check_layout,scripts/check_floorplan.tcl,$(CHECK_OUT)/floorplan.log) || status=1; \
