@@ -24,7 +24,7 @@ rm -rf "$work"
 mkdir -p "$work/tree/build" "$out"
 git archive "$commit" | tar -x -C "$work/tree"
 
-env -i PATH="$PATH" HOME="${HOME:-/tmp}" PDK_ROOT="${PDK_ROOT:-}" \
+env -i PATH="$PATH" HOME="${HOME:-/tmp}" \
   make -C "$work/tree" final > "$work/build.log" 2>&1 || {
   tail -20 "$work/build.log" >&2
   echo "start: the release 1.2 build failed, see $work/build.log" >&2
