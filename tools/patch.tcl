@@ -36,6 +36,12 @@ follow_edits
 source $::env(PATCH_TCL)
 source flow/eco_apply.tcl
 set added_names [lmap inst $patch_added {$inst getName}]
+
+# Named edits of start cells, placed and routed with the patch and repaired
+# with it, each with its reason
+if {[info exists ::env(PATCH_EDITS)] && $::env(PATCH_EDITS) ne ""} {
+    source $::env(PATCH_EDITS)
+}
 set result [follow_edits -detailed -route_args [list -output_drc $eco_drc] -extract_args $extract_args]
 puts "patch: placed and routed, $result"
 
@@ -59,11 +65,6 @@ repair_routed_timing {*}$::env(ECO_OPTIONS) \
     -route_args   [list -output_drc $eco_drc]
 unset_dont_touch $port_buffers
 unset_dont_touch $tie_cells
-
-# Named edits after the repair, each with its reason
-if {[info exists ::env(PATCH_EDITS)] && $::env(PATCH_EDITS) ne ""} {
-    source $::env(PATCH_EDITS)
-}
 
 foreach name $locked {
     set inst [$block findInst $name]

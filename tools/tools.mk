@@ -46,8 +46,8 @@ export ECO_EDITS           ?= tools/eco_edits.tcl
 
 # Functional ECO on the routed start (tools/patch.tcl): the layout tool
 # places the patch and routes its nets (follow_edits), then the routed
-# repair above mends every path that misses. PATCH_EDITS names edits after
-# the repair, if any are needed.
+# repair above mends every path that misses. PATCH_EDITS names edits of
+# start cells that go in with the patch, ahead of the repair; it is empty.
 export PATCH_SCRIPT        ?= tools/patch.tcl
 export PATCH_EDITS         ?=
 export ECO_ROUNDS          ?= 4
