@@ -18,7 +18,7 @@ proc read_figures {file} {
 }
 
 set reached ""
-foreach stage {floorplan place cts route eco final} {
+foreach stage {floorplan place cts route eco patch} {
     if {[file exists $flow_dir/$stage/figures.txt]} {
         set reached $stage
         set figures [read_figures $flow_dir/$stage/figures.txt]
