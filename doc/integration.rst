@@ -17,11 +17,11 @@ clocks at 10 ns. The ports and their behaviour are given in the interface
 guide (``doc/interface.rst``), and the function in the specification
 (``doc/specification.rst``).
 
-The figures of this datasheet are those of release 1.2, the layout of
-commit ``198d607``, on which the whole sign-off run 14 passed. Figures
+The figures of this datasheet are those of release 1.3, the layout of
+commit ``148e943``, on which the whole sign-off run 15 passed. Figures
 marked (H) were written by ``make handoff-figures`` into
-``build/handoff/figures.txt``, from the build of run 14 itself (the routed
-database's sha256 begins ``351f8d8a2f91f450``). Other figures name their
+``build/handoff/figures.txt``, from the build of run 15 itself (the routed
+database's sha256 begins ``9511b46a00aeb524``). Other figures name their
 run. Every (H) figure must be taken again
 from a new ``figures.txt`` after any change of the layout.
 
@@ -82,10 +82,10 @@ top-level grid must connect to each of them from M8.
 -----------
 
 The static drop of the block at the workload's power, with every strap of
-M7 fed, is 2.02% (14.1 mV) on VDD and on VSS (run 14, with 1.2 mW added
+M7 fed, is 2.02% (14.1 mV) on VDD and on VSS (run 15, with 1.2 mW added
 for each SRAM). The chip's budget is 3% of the supply on each rail, so the block
 takes 2.02 points of it and leaves 0.98 points, or 6.9 mV at 0.7 V, for the
-drop from the bumps to the M7 straps. The sign-off IR check of run 14 gave
+drop from the bumps to the M7 straps. The sign-off IR check of run 15 gave
 2.01% on VDD and 2.02% (14.1 mV) on VSS (H), with the worst point at the triangle-buffer SRAM
 ``u_tri_buffer.g_bank[1]`` near the south-west corner.
 
@@ -124,12 +124,12 @@ delays, and that the hand-off SDCs carry as numbers (section 10).
 ===========  ======  ===============  ================  ======  =================
 Clock        Corner  Mean arrival ps  Reference ps      Driver  Sign-off ref. ps
 ===========  ======  ===============  ================  ======  =================
-``clk``      SS      415.46           385.81 to 445.12  5.28    390.31 to 451.18
-``clk``      TT      312.14           289.88 to 334.39  3.41    292.88 to 338.22
-``clk``      FF      252.49           234.58 to 270.41  2.63    236.92 to 273.32
-``clk_reg``  SS      168.39           154.96 to 181.77  6.76    160.98 to 189.28
-``clk_reg``  TT      124.97           114.67 to 134.90  4.26    118.52 to 139.58
-``clk_reg``  FF      100.18           92.34 to 108.02   3.20    95.25 to 111.50
+``clk``      SS      415.49           385.63 to 445.36  5.28    390.13 to 451.41
+``clk``      TT      312.16           292.24 to 332.08  3.41    295.23 to 335.91
+``clk``      FF      252.51           235.08 to 269.94  2.62    237.42 to 272.85
+``clk_reg``  SS      168.73           157.35 to 180.22  6.86    163.47 to 187.82
+``clk_reg``  TT      125.23           117.27 to 133.64  4.32    121.18 to 138.37
+``clk_reg``  FF      100.41           92.53 to 108.23   3.23    95.48 to 111.76
 ===========  ======  ===============  ================  ======  =================
 
 The Liberty views also carry the spread of each tree, as the
@@ -160,14 +160,14 @@ on those. The margins bound s for each port group.
 ==========  ======  ===========  ==========  ============  ===========
 Ports       Corner  Input setup  Input hold  Output setup  Output hold
 ==========  ======  ===========  ==========  ============  ===========
-``tri_*``   SS      +67.4        +57.1       +41.4         +198.9
-``tri_*``   FF      +230.2       +21.0       +222.5        +88.2
+``tri_*``   SS      +67.4        +60.6       +41.4         +198.9
+``tri_*``   FF      +230.2       +22.4       +222.5        +88.1
 ``rec_*``   SS      +63.4        +97.9       +31.9         +82.5
 ``rec_*``   FF      +179.0       +61.2       +200.4        +31.8
-``reg_*``   SS      +4838.5      +36.2       +4584.0       +105.0
-``reg_*``   FF      +4910.8      +13.8       +4793.0       +45.6
-``scan_*``  SS      +75.0        +39.2       +28.4         +87.6
-``scan_*``  FF      +203.5       +13.2       +179.9        +30.9
+``reg_*``   SS      +4838.2      +36.1       +4556.0       +104.7
+``reg_*``   FF      +4910.6      +13.5       +4780.5       +45.4
+``scan_*``  SS      +75.0        +39.1       +29.3         +87.6
+``scan_*``  FF      +203.5       +13.2       +180.4        +30.9
 ==========  ======  ===========  ==========  ============  ===========
 
 The budgets are 270 ps on ``tri_*``, 300 ps on ``rec_*``, 5 ns on
@@ -254,25 +254,27 @@ reset is held. The rules are listed below.
 =======
 
 Every flop is a scan flop on one of 16 chains, stitched by location after
-placement (H). Chains 0 to 14 are clocked by ``clk`` and chain 15 by
+placement. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``clk_reg``.
 
 =========  ===========  ===================
 Chains     Clock        Flops in each chain
 =========  ===========  ===================
-0 to 13    ``clk``      2,470
+0 to 3     ``clk``      2,470
+4          ``clk``      2,473
+5          ``clk``      2,479
+6 to 13    ``clk``      2,470
 14         ``clk``      2,465
-15         ``clk_reg``  358
+15         ``clk_reg``  370
 =========  ===========  ===================
 
-The chains hold 37,403 flops. In ``shift`` mode ``scan_en`` and
+The chains hold 37,427 flops. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are high, every clock gate passes the clock, and both clocks
-run at 10 ns, so a full load of the longest chain takes 2,470 cycles, or
-24.7 us. Every port of ``shift`` mode has a budget of 5 ns, half of the
+run at 10 ns, so a full load of the longest chain takes 2,479 cycles, or
+24.79 us. Every port of ``shift`` mode has a budget of 5 ns, half of the
 period, counted from the mean arrival of its clock. ``scan_en`` and
-``test_mode`` are 0 in ``func`` mode. Run 9 shifted a pattern through all
-16 chains of the routed netlist in 4,972 cycles without a wrong bit, and
-so did runs 13 and 14.
+``test_mode`` are 0 in ``func`` mode. Run 15 shifted a pattern through all
+16 chains of the routed netlist in 4,990 cycles without a wrong bit.
 
 8. Power
 ========
@@ -285,15 +287,15 @@ triangle every other cycle, each reaching one face). The specification
 counts 1.2 mW for each SRAM that is active in a load, while the sign-off
 figure adds it for all 17 in every load. The table below gives both totals
 (H). Glitch power is left out, because the activity comes from a simulation
-without cell delays. The sign-off power checks of run 14 gave the same
+without cell delays. The sign-off power checks of run 15 gave the same
 figures on the same layout.
 
 ==========  =================  ============  ========  ========  ===========  ==========
 Load        Window ns          Active SRAMs  Cells mW  SRAMs mW  Sign-off mW  Counted mW
 ==========  =================  ============  ========  ========  ===========  ==========
-Full        411.7 to 1,947.9   17 of 17      131.40    69.51     200.92       200.92
+Full        411.7 to 1,947.9   17 of 17      131.41    69.51     200.93       200.93
 Idle        793.1 to 2,832.9   0 of 17       6.72      22.59     29.31        8.91
-Half rate   213.9 to 756.5     7 of 17       72.46     50.29     122.75       110.75
+Half rate   213.9 to 756.5     7 of 17       72.47     50.29     122.76       110.76
 ==========  =================  ============  ========  ========  ===========  ==========
 
 The idle cells take 5.1% of the full load's cell power (at most 15%), and

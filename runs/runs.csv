@@ -28,3 +28,7 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 14a,e2008e3,eco,1.6,0.0,0.3,-,0,141956,24533.2
 14b,-,eco,-1.4,-2.8,5.1,-,0,142044,24538.7
 14,198d607,signoff,0.8,0.0,0.85,0,0,141956,24533.3
+15a,a82b7c7,patch,0.1,0.0,5.1,-,0,142053,24547.7
+15b,-,patch,0.1,0.0,5.1,-,0,142054,24547.9
+15c,-,patch,0.1,0.0,5.1,-,0,142053,24547.7
+15,148e943,signoff,0.83,0.0,0.79,0,0,142053,24547.7

@@ -11,161 +11,149 @@ clock and a 100 MHz register port.
 
 ![Routed layout](runs/csu_routed.png)
 
-**Status: release 1.2 signed off.** `make signoff SIGNOFF_RECORD=1` from a
-clean checkout of the release commit `198d607`, with the locked limits
-found and an empty home folder, ended with `SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and 10 own checks passed, with the clocks check open as listed
-(run 14, `runs/11_landing_select.rst`, section 4). Release 1.2 changes the
-RTL after the freeze, for one reason: the per-face landing-record select
-took the lane's valid bit, which synthesis shared across the six faces as
-one 483-bit bus that fell to zero after every record, and that bus took
-8.1 mW at both full load and half rate (the top-level row of the power
-table). Releases 1.1 (commit `56d00d2`) and 1.0.1 (commit `4e11848`) are
-kept. The open items, the missed targets of 1.2 among them, are listed
-below.
+**Status: release 1.3 signed off.** `make signoff SIGNOFF_RECORD=1` from a
+clean checkout of the release commit `148e943`, with the locked limits
+found and an empty home folder, ended with `SIGNOFF PASS csu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` and 10 own checks passed, with the clocks check open as listed
+(run 15, `runs/12_face_mask.rst`). Release 1.3 adds one function, the
+per-face enable register `FACE_MASK` (interface guide 5.3), and puts it
+into the routed database of release 1.2 by a functional ECO: `make start`
+rebuilds release 1.2's layout from this repository's history and `make
+patch` applies the patch of the new RTL to it with the start cells locked.
+Releases 1.2 (commit `198d607`), 1.1 (commit `56d00d2`) and 1.0.1 (commit
+`4e11848`) are kept. The open items, the missed targets among them, are
+listed below.
 
 ## Targets and results
 
-The figures below are those of release 1.2, from the whole sign-off run 14
-of commit `198d607` and its own checks, unless another run is named.
-Release 1.1's figures stand beside them in `runs/11_landing_select.rst`,
-section 4, and in `runs/10_power_area_recovery.rst`, section 5. The runs
-are recorded in `runs/` (`runs/runs.csv`, and `runs/signoff.csv` for the
-sign-off runs). The outline is frozen in `flow/outline.tcl` at 356.40 x
-179.28 um (63,895 um2), inside the locked goal of 63,890 to 63,900 um2.
+The figures below are those of release 1.3, from the whole sign-off run 15
+of commit `148e943` and its own checks, unless another run is named.
+Release 1.2's figures stand beside them where the issue asked for no more
+than 1.2's, and in `runs/12_face_mask.rst`, section 6. The runs are recorded
+in `runs/` (`runs/runs.csv`, and `runs/signoff.csv` for the sign-off runs).
+Die area and pins are those of release 1.2: 356.40 x 179.28 um (63,895 um2)
+in `flow/outline.tcl`, inside the locked goal of 63,890 to 63,900 um2.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 680 ps, WNS >= 0 | +0.8 ps at SS (TT +109.0, FF +142.9) | run 14 |
-| Hold at SS and FF | WNS >= 0, 8 ps uncertainty | +0.85 ps at FF and +6.4 ps at SS, both modes | run 14 |
-| Shift mode setup | 10 ns, WNS >= 0 | +496 ps at SS | run 14 |
-| Record port, sustained workload | at least 95% of cycles | 97.35% | bench run `workload`, run 14 |
-| Single-face bound | 1/(2s) of cycles | 48.8% over the long run | bench run `oneface`, run 14 |
-| Size | planned 85,000 cells, limit 170,000 | 121,436 synthesised, 141,956 routed | run 14 |
-| Hold buffers | at most 4,300 | 1,132 (1.1: 2,438) | `make report-hold-buffers`, flow of run 14 |
-| Outline | 2:1, 63% at start, die area 63,890 to 63,900 um2 | 63,895.4 um2; 71.0% placed and routed | `make check-utilisation`, run 14 |
-| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 14 |
-| SLVT share | at most 25% of cells | 0% (RVT 84.5%, LVT 15.5%) | `make check-vt`, run 14 |
-| Clock-gated flops | at least 90% | 95.7% of 37,403 | `make check-gating`, run 14 |
-| Clock skew at SS | at most 20 ps launch after capture | 25.8 ps on 207 of 32,234 paths: missed | `make check-clocks`, run 14 |
-| Coverage | 90% lines and branches | 100% and 100% | run 14 |
-| Mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 (1.1: 28 of 30, 17 of 20) | run 14 |
-| Scan | 16 chains, every flop | 16 chains shift through in 4,972 cycles | `make check-scan-shift`, run 14 |
-| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 14 |
-| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start`, CI of `198d607` |
-| Equivalence | routed netlist equals RTL | proved | `make check-equiv`, CI of `198d607` |
-| Equivalence with 1.1's RTL | ports equal cycle by cycle | undecided | `make check-equiv-rtl` |
-| Power at TT, workload | lower than 1.1's 202.89 mW | 200.92 mW (SRAMs 69.51 mW) | run 14 |
-| Power at TT, half rate | lower than 1.1's 128.28 mW | 122.75 mW | run 14 |
-| Power at TT, idle | lower than 1.1's 29.175 mW | 29.31 mW: missed by 0.14 mW | run 14 |
-| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 5.1%; half rate 55.1% | `make check-power`, run 14 |
-| Cells and cell area | no higher than 1.1's 142,930 and 24,680.6 um2 | 141,956 and 24,533.3 um2 | run 14 |
-| Static IR drop | at most 3% a rail | 2.02% (14.1 mV), 1.2 mW a SRAM | run 14 |
+| Core clock at SS, setup | 680 ps, WNS >= 0, both modes | +0.83 ps at SS in `func` (TT +108.4, FF +142.9); 1.2: +0.8 | run 15 |
+| Hold at SS and FF | WNS >= 0, 8 ps uncertainty, both modes | +0.79 ps at FF and +6.35 ps at SS, both modes; 1.2: +0.85 and +6.4 | run 15 |
+| Shift mode setup | 10 ns, WNS >= 0 | +500.3 ps at SS | run 15 |
+| ECO frozen checks | placement, pins, pin order, outline, clock tree kept | passed, with the 88 removed cells and the 24 new registers listed under except | run 15 |
+| Equivalence of the patched netlist | `equiv` with the resynthesised netlist, `rtl` with the RTL | both passed (`rtl` rests 909 of 116,141 points on 20,000 random cycles) | run 15 |
+| Patch size | plan: 400 to 600 cells | 185 added (24 registers, 152 logic, 9 hold buffers), 88 removed, 0 resized, 0 moved, 991 nets rerouted | run 15 (`frozen`) |
+| Record port, sustained workload | at least 95% of cycles, mask at reset | 97.35% | bench run `workload`, run 15 |
+| Size | no higher than 1.2's 141,956 cells and 24,533.3 um2 plus the patch | 142,053 cells, 24,547.7 um2 (+97, +14.4 um2) | run 15 |
+| Hold buffers | at most 4,300 | 1,141 (1.2: 1,132) | `make report-hold-buffers`, run 15's build |
+| Routing, DRC, LVS | M1 to M7, no violation | 0 router markers, DRC and LVS clean | run 15 |
+| SLVT share | at most 25% of cells | 0% (RVT 84.6%, LVT 15.4%) | `make check-vt`, run 15 |
+| Clock-gated flops | at least 90% | 95.7% of 37,427 | `make check-gating`, run 15 |
+| Clock skew at SS | at most 20 ps launch after capture | 25.6 ps on 207 of 32,240 paths: missed | `make check-clocks`, run 15 |
+| Coverage | 90% lines and branches | 100% and 100% | run 15 |
+| Mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 (as in 1.2) | run 15 |
+| Scan | 16 chains, every flop | 16 chains shift through in 4,990 cycles | `make check-scan-shift`, run 15 |
+| Reset, four-state | no unknown control output | none | `make check-reset-x`, run 15 |
+| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start`, CI of `079b86e` |
+| Equivalence, own proof | patched netlist equals RTL | proved | `make check-equiv`, CI of `079b86e` |
+| Power at TT, workload | no higher than 1.2's 200.92 mW plus the patch | 200.93 mW | run 15 |
+| Power at TT, half rate | no higher than 1.2's 122.75 mW plus the patch | 122.76 mW | run 15 |
+| Power at TT, idle | no higher than 1.2's 29.31 mW plus the patch | 29.31 mW | run 15 |
+| Power ratios at TT | idle cells <= 15%, half rate <= 60% | idle 5.1%; half rate 55.1% (61.1% with every SRAM) | `make check-power`, run 15 |
+| Static IR drop | at most 3% a rail | 2.02% (14.1 mV), 1.2 mW a SRAM | run 15 |
 
 ## Margins
 
-All from run 14.
+All from run 15.
 
-* Setup at SS: +0.8 ps in `func` (TT +109.0 ps, FF +142.9 ps); the flow's own figure after the ECO stage is
-  +0.1 ps.
-* Hold at FF: +0.85 ps in `func` and in `shift`, on top of the 8 ps hold uncertainty; at SS +6.4 ps. By kind of endpoint at FF (`make
-  report-hold-split`): SRAM inputs +23.5 ps, flop data pins +0.85 ps, scan inputs +1.3 ps, clock-gate enables +45.4 ps, output ports +47.2 ps.
-* Half-rate power ratio: 55.12% of the full load with the specification's
-  1.2 mW counted for each SRAM active in the load (7 of 17), 56.70% with no
-  1.2 mW for any SRAM, and 61.10% with 1.2 mW for every SRAM, as the
-  sign-off power figure counts it (1.1: 57.31%, 59.118% and 63.228%). The
-  limit of 60% holds for the first two and not for the third.
+* Setup at SS: +0.83 ps in `func` (TT +108.4 ps, FF +142.9 ps); the flow's own figure after the patch stage is +0.1 ps.
+* Hold at FF: +0.79 ps in `func` and in `shift`, on top of the 8 ps hold uncertainty; at SS +6.35 ps.
+* Half-rate power ratio: 55.1% of the full load with 1.2 mW counted for each SRAM active in the load, 61.1% with 1.2 mW for every SRAM, as the sign-off power figure counts it (1.2: 55.12% and 61.10%). The limit of 60% holds for the first and not for the second.
 * Static IR drop: 2.02% of the supply (14.1 mV), with 1.2 mW for each SRAM, against 3%.
 
 ## Closed and open
 
-Closed: the RTL freeze and the locked outline goal; the hold-buffer
-classification and the fixes of release 1.0 (`runs/07_hold_buffers.rst`);
-the counter-refresh rule and its bench check (mutant 97 caught); reset
-tests from random initial state in CI; the flow-to-sign-off slack
-correlation (`runs/07_hold_buffers.rst`, section 5); the hand-off set, the
-view check and the integration datasheet (`doc/integration.rst`); the
-clock-pin insertion delay and the bench run `reg_reset` of release 1.0.1.
-Since release 1.0.1 (`runs/10_power_area_recovery.rst`): the power table
-by group, kind and unit (`make report-power-groups`); port buffers kept out
-of delay-cell sizing; SRAM taps sized in the tree stage, so that both named
-ECO edits are gone; hold repair that pads only the ends that miss, and the
-removal of delay cells that the extracted wires do not need (8,670 hold
-buffers down to 2,438); LVT-to-RVT recovery on the routed block (32.1% LVT
-down to 15.6%); `make check-clocks` judged by sink class against the
-specification's bars; the Makefile's sign-off include comment; repeaters
-on SRAM tap nets longer than 150 um, which cleared run 12's clock slew of
-0.350 ns and its 49.5 ps SRAM lead; release 1.1 itself (run 13). In
-release 1.2 (`runs/11_landing_select.rst`): the net-level power report
-(`make report-power-nets`), the landing-record select that holds between
-records (top-level row 8.11 to 3.12 mW at full load and 8.09 to
-1.59 mW at half rate), the named ECO edits for the two ends that
-sign-off found on the first 1.2 layout, the split of sign-off's hold
-slack by kind of endpoint (`make report-hold-split`), and release 1.2
-itself (run 14).
+Closed in release 1.3 (`runs/12_face_mask.rst`): the register `FACE_MASK`
+with its specification, integration notes and review rows R17 to R23; the
+model, the 17 mask cases and the bench runs `face_mask`, `mask_change` and
+`mask_resets`; the functional ECO flow (`make start`, `make patch`), its
+frozen checks and equivalence; the ports' reference register read after
+extraction in the patch stage, which was open in 1.2; release 1.3 itself
+(run 15). Earlier releases closed what their sections below list.
 
 Open:
 
-* Half-rate power ratio with 1.2 mW for every SRAM: 61.10% against the aim
-  of 60%, on the third attempt (clock gating in 1.0, flow recovery in 1.1,
-  RTL activity in 1.2). It was 63.23% in 1.1. What holds it up: the SRAM
-  figure of 20.4 mW, counted in both loads, the idle floor of 8.9 mW, and
-  the triangle-buffer macros, which follow the triangles (0.67 of full
-  load at half rate) rather than the face setups (0.50).
-* Idle power is 29.31 mW against 29.175 mW in 1.1, where 1.2 was to be
-  lower. The RTL change does not touch idle. The clock tree rebuilt on the
-  new placement takes 0.25 mW more at idle in its ungated part, and the
-  SRAM taps 0.11 mW less. Moving each SRAM clock gate beside its tap saved
-  0.415 mW at idle on 1.1's placement (flow run 14t), but cut the lead at
-  the macro clock pins of faces 1 and 2 to 23 ps at FF against the 60 ps of
-  specification 8.3, so it was not taken (`runs/11_landing_select.rst`,
-  section 3.2).
 * Clock skew: `make check-clocks` finds 207 register paths with the launch
-  clock more than 20 ps after the capture clock at SS (worst +25.8 ps), in
-  the lane's stage gates and at the landing registers. The step stands in
-  `signoff/pending` under `clocks`; sign-off's setup and hold checks pass on
-  these paths. A tighter skew limit for the tree builder, no skew on
-  purpose and a bounded repair of the tree each left the tree unchanged.
-* Mutants: 27 of 30 are caught over all modules, one fewer than in 1.1,
-  since the draw now takes mutant 19 from the new select: bit 0 of
-  `lane_record_face` stuck at 1. It changes only what face 1's inputs show
-  in cycles in which its landing register does not load, so no port shows
-  it, and the sign-off command's proof did not settle it. Mutants 102 and
-  109 survive as before. The lane's clock-enable rule is asserted in
-  `rtl/csu_lane.sv` and the assertion fails on both mutants in RTL
-  simulation, but sign-off simulates netlists written without assertions,
-  where the mutants change only the clocking of the stage-27 and stage-28
-  carry registers and no port. Mutants 17, 27 and 91 are equal to the
-  design (`runs/06_whole_signoff.rst`, section 5).
-* The equivalence checker could not decide 1.2's RTL against 1.1's
-  (`make check-equiv-rtl`, which prints FAIL): the new `lane_record_face`
-  registers have no partner, and the landing registers' data pins rest on
-  them. A netlist of 1.2 is proved equal to 1.2's RTL, and a copy with one
-  landing bit inverted is found different (`tools/README.rst`).
-* The ECO stage chooses the ports' reference register when it reads the
-  constraints, before any wire is extracted, so it can see a few ps more
-  hold on port paths than its own final report and sign-off do. On 1.2 a
-  named edit mends the one end that this left short (tri_data[227]);
-  reading the constraints after extraction (flow run 14b) is the better
-  cure, but its setup repair then ended 1.4 ps short.
-* Known weaknesses of the bench, which is locked: a register reset alone
-  cannot show a missing reset of `count_copy` at the ports, so only
-  `reg_reset` with the core held in reset catches it; the bench's own bit
-  and integer variables are not randomised by the random-start runs; the
-  behavioural stand-in `tests/bench/csu_stub.sv` fails bench runs `regs`,
-  `oneface` and `mixed_guard`; the lane assertion and the counter check
-  were seen failing only on scratch copies of the RTL. No port-level test
-  can see a mutant of the landing select's held arm.
+  clock more than 20 ps after the capture clock at SS (worst +25.6 ps),
+  154 of them from the lane's stage-28 face registers to the landing
+  registers. The step stands in `signoff/pending` under `clocks`; sign-off's
+  setup and hold checks pass on these paths. Resizing the late leaves in the
+  patch stage (flow runs 15b and 15c) took the count to 16 paths at up to
+  +24.7 ps, spread over seven leaves, and was not taken
+  (`runs/12_face_mask.rst`, section 4).
+* Half-rate power ratio with 1.2 mW for every SRAM: 61.1% against the aim
+  of 60%, as in 1.2 (what holds it up: `runs/11_landing_select.rst`).
+* Idle power is 29.31 mW, as in 1.2, against 29.175 mW in 1.1, which 1.2
+  was to undercut.
+* Mutants 19, 102 and 109 survive as in 1.2, and no port test sees them.
+  The draw simulates a netlist without scan chains, so shifting registers
+  out after traffic is not available to it. No mutant of the draw lies in
+  the new logic.
+* The patch tells changed end points apart by random patterns;
+  sign-off's `equiv` proves the result. Whether the patch stage alone
+  would have mended the two ends of 1.2's named ECO edits was not measured.
+* The hand-off figures script reads the chain lengths from the start's
+  placement log, so its scan lines are 1.2's; `doc/integration.rst` gives
+  the patched lengths from `make check-floorplan` without the (H) mark.
+  Its paragraph on the SRAM gate lead still quotes run 14.
+* The power of the patch's own cells by group (`make report-power-groups`)
+  was not read for this release; the totals rose by 0.01 mW at full load
+  and half rate.
+* Bench weaknesses: the applied copy loaded from the register snapshot
+  (review finding R18) shows only with a register reset that outlasts the
+  pipeline drain; no test keeps offering across a mask write; the waits
+  for the snapshot and the defaults have no bound in the documents; the
+  stand-in `tests/bench/csu_stub.sv` fails the mask runs and, as before,
+  `regs`, `oneface` and `mixed_guard`; three pairs of 1.2 tests share a run,
+  as sign-off takes at most 12.
+* After a register reset alone, `STATUS.pending` reads 0 while the
+  defaults are still on their way to the core (since 1.2); the
+  specification does not say so, and integration section 11 tells software
+  to write the mask again and wait for `pending`.
+* `make check-equiv-rtl` was not run against 1.2's RTL; against 1.1 it was
+  undecided on 1.2.
 * Hand-off views: the stand-alone SDCs are exact only for setup at SS and
-  hold at FF; the views' clock-to-output arcs carry no derate (the view
-  check applies 0.95 and 1.05); the view writer drops exceptions given with
-  `-to` alone.
+  hold at FF; the views' clock-to-output arcs carry no derate; the view
+  writer drops exceptions given with `-to` alone.
 * The SRAM views are typical only, so paths into and out of the macros are
-  estimates at SS and FF, and the SRAM power is the Liberty figure plus
-  1.2 mW. At FF the worst SRAM input keeps 23.5 ps of hold above the
-  view's 50 ps and the 8 ps uncertainty, so the view's hold time may be
-  that much short before an SRAM input fails.
-* The ECO stage takes about 10 minutes with the recoveries, and `make` runs
-  the three power runs (about 40 minutes) after every layout change.
+  estimates at SS and FF.
+* A clean build spends about 17 minutes rebuilding release 1.2's layout,
+  and `make` runs the three power runs after every layout change.
+
+## Release 1.3
+
+Release 1.3 is commit `148e943`. The whole sign-off run 15 was made from a
+clean checkout of it, with the locked limits found, an empty home folder
+and an empty build folder: `SIGNOFF PASS csu: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record`, in 5,975 s at `-j 3`, with
+`frozen`, `equiv` and `rtl` judged, and 10 own checks passed, with the
+clocks check open as listed. Its figures are in `runs/signoff.csv`. The
+routed database's sha256 begins `9511b46a00aeb524`.
+
+* RTL change after the freeze (commit `dad2fb2`), its reason the new
+  register `FACE_MASK`: interface guide 5.3, specification 3.3, 3.8, 7.2
+  and 7.3, integration section 11, review rows R17 to R23.
+* Layout: release 1.2's final database (sha256 `351f8d8a2f91f450`),
+  rebuilt by `make start` from commit `198d607`, with the functional patch
+  of `make patch` (`flow/eco_patch.py`, `flow/eco_apply.tcl`,
+  `tools/patch.tcl`): 39 end points, 185 cells added, 88 removed, none
+  moved or resized. Pins, outline, macros, grid, constraints, uncertainties,
+  derates and margins are those of 1.2.
+* Bench: two 1.2 checks changed where the specification did (the `ID`
+  value and address 0x06); runs `face_mask`, `mask_change` and
+  `mask_resets` added (`runs/12_face_mask.rst`, section 5).
+* Hand-off set: written by `make` into `build/handoff/` from the 1.3
+  layout; `doc/integration.rst` gives the (H) figures of run 15's build.
+* Missed targets: the clock-skew bar and the third reading of the
+  half-rate ratio, under "Open" above.
 
 ## Release 1.2
 
@@ -265,7 +253,7 @@ on the machine of release 1.1.
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases, lane and unit tests, own-check cases |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, pins, macros, grid, scan, placement, clock tree, routing |
+| `flow/` | floorplan, pins, macros, grid, scan, placement, clock tree, routing; the ECO's start and patch |
 | `tools/` | synthesis script, tool command lines and hooks |
 | `scripts/` | the project's own checks and CI steps |
 | `signoff/` | sign-off configuration, locked limits, open items |
@@ -274,12 +262,17 @@ on the machine of release 1.1.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-KLayout, Verilator and Python 3, all installed on the build machine.
+KLayout, Verilator and Python 3, all installed on the build machine. The
+release layout starts from release 1.2's, which `make start` rebuilds from
+commit `198d607` of this repository, so a checkout needs the repository's
+history: a shallow clone stops at that step with a message (`git fetch
+--unshallow` mends it).
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: RTL checks, flow through routing and the ECO, equivalence of the routed netlist, early sign-off, floorplan checks |
+| `make ci` | the test command: RTL checks, release 1.2's layout and the patch, equivalence of the patched netlist, early sign-off, floorplan checks, check cases, random-start runs |
 | `make` | every stage to GDS and the hand-off views in `build/handoff/` |
+| `make start`, `make patch` | release 1.2's final database (checked by its sha256), and the functional ECO on it |
 | `make signoff` | the above, then the whole sign-off and the own checks (`SIGNOFF_RECORD=1` records the figures) |
 | `make report-power-groups` | power by group, kind and unit at the three loads, from the sign-off power runs |
 | `make report-power-nets` | the cells and nets of chosen power rows one by one, at the three loads |
@@ -287,8 +280,12 @@ KLayout, Verilator and Python 3, all installed on the build machine.
 | `make check-equiv-rtl` | equivalence of the RTL with an earlier release's (undecided on 1.2) |
 | `tests/bench/run.sh` | the testbench runs in Verilator |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
-clean clone of commit `198d607` (release 1.2), with an empty home folder,
-it took 53 minutes and closed with 8 passed, 0 failed; its slack step
-read +0.8 ps of setup at SS and +0.85 ps of hold at FF on the ECO stage's
-layout. The later commits change only records and documents.
+The stages `floorplan` to `eco` still build a layout of the present RTL
+from scratch, which is not the release.
+
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a clean clone of commit `079b86e`, with an empty home folder, it took
+about 55 minutes and closed with 8 passed, 0 failed; its patch database
+was byte for byte the one of run 15. The commits after `148e943` move the
+empty `PATCH_EDITS` hook ahead of the repair (layout unchanged, as that CI
+run showed), have the run table read the patch stage, and add records and
+documents.
