@@ -82,6 +82,7 @@ module csu #(
   logic [5:0]       cfg_face_mask;
   logic             cfg_ack;
   logic             cfg_want;
+  logic             cfg_stale;
   logic             cnt_req;
   logic [4:0][31:0] cnt_value;
   logic             cnt_ack;
@@ -106,6 +107,7 @@ module csu #(
     .cfg_face_mask (cfg_face_mask),
     .cfg_ack       (cfg_ack),
     .cfg_want      (cfg_want),
+    .cfg_stale     (cfg_stale),
     .cnt_req       (cnt_req),
     .cnt_value     (cnt_value),
     .cnt_ack       (cnt_ack)
@@ -145,6 +147,7 @@ module csu #(
     .cfg_face_mask (cfg_face_mask),
     .cfg_ack       (cfg_ack),
     .cfg_want      (cfg_want),
+    .cfg_stale     (cfg_stale),
     .cnt_req       (cnt_req),
     .cnt_value     (cnt_value),
     .cnt_ack       (cnt_ack),
@@ -366,7 +369,14 @@ module csu #(
 
   logic rec_valid_q;
 
-  csu_emitter u_emitter (
+  // With more than one lane a face that is being read also takes records
+  // from several lanes, refuses more reads, and needs deeper queues to keep
+  // the port at 95%
+  localparam int QUEUE_DEPTH = (NUM_LANES == 1) ? 8 : 12;
+
+  csu_emitter #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_emitter (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_enable  (scan_en),

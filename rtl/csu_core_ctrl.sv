@@ -19,6 +19,7 @@ module csu_core_ctrl #(
   input  logic [5:0]           cfg_face_mask,
   output logic                 cfg_ack,
   output logic                 cfg_want,
+  output logic                 cfg_stale,
 
   // Counter handshake, core end
   output logic                 cnt_req,
@@ -134,9 +135,10 @@ module csu_core_ctrl #(
 
   // A request already high when the core leaves reset belongs to a
   // handshake from before the reset. It stays stale until it falls, and the
-  // register domain drops it when it sees cfg_want rise. The flag follows
-  // the request during reset, so it is the one control register here whose
-  // reset value is not a constant.
+  // core answers it with cfg_stale instead of an acknowledge, so that the
+  // register domain withdraws it only when it was really ignored. The flag
+  // follows the request during reset, so it is the one control register
+  // here whose reset value is not a constant.
   logic req_stale;
 
   always_ff @(posedge clk) begin
@@ -147,14 +149,21 @@ module csu_core_ctrl #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_stale <= 1'b0;
+    end else begin
+      cfg_stale <= req_stale & cfg_req_sync;
+    end
+  end
+
   assign cfg_copy  = (cfg_state == CFG_IDLE) & cfg_req_sync & !req_stale;
   assign cfg_apply = (cfg_state == CFG_HOLD) & !accept_enable
                    & (&input_closed) & pipeline_empty;
 
-  // A request that falls while the snapshot waits was withdrawn by the
-  // register domain, after its reset or on a rise of cfg_want. The held
-  // snapshot is still applied, but not acknowledged, so the acknowledge can
-  // never answer a later request.
+  // A request that falls while the snapshot waits was withdrawn by a reset
+  // of the register domain. The held snapshot is still applied, but not
+  // acknowledged, so the acknowledge can never answer a later request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_state   <= CFG_IDLE;

@@ -25,6 +25,7 @@ module csu_regs (
   output logic [5:0]       cfg_face_mask,
   input  logic             cfg_ack,
   input  logic             cfg_want,
+  input  logic             cfg_stale,
 
   // Counter handshake, register end
   input  logic             cnt_req,
@@ -61,6 +62,7 @@ module csu_regs (
 
   logic cfg_ack_sync;
   logic cfg_want_sync;
+  logic cfg_stale_sync;
   logic cnt_req_sync;
 
   csu_sync u_cfg_ack_sync (
@@ -73,6 +75,12 @@ module csu_regs (
     .clk (clk_reg),
     .d   (cfg_want),
     .q   (cfg_want_sync)
+  );
+
+  csu_sync u_cfg_stale_sync (
+    .clk (clk_reg),
+    .d   (cfg_stale),
+    .q   (cfg_stale_sync)
   );
 
   csu_sync u_cnt_req_sync (
@@ -190,31 +198,21 @@ module csu_regs (
   } send_state_t;
 
   send_state_t send_state;
-  logic        want_seen;
-  logic        want_rise;
   logic        dirty;
   logic        pending;
   logic        flush_rewritten;
   logic        take;
   logic        applied;
+  logic        refused;
   logic        snapshot_clk;
 
   // A reset leaves the domain dirty, so the defaults go to the core, and a
-  // core that has lost its configuration asks for it through cfg_want
-  assign take    = (send_state == SEND_IDLE) & (dirty | cfg_want_sync) & !cfg_ack_sync;
+  // core that has lost its configuration asks for it through cfg_want. A
+  // request that the core found up when it left reset is answered with
+  // cfg_stale, withdrawn and sent again with the current values.
+  assign take    = (send_state == SEND_IDLE) & (dirty | cfg_want_sync) & !cfg_ack_sync & !cfg_stale_sync;
   assign applied = (send_state == SEND_WAIT) & cfg_ack_sync;
-
-  // A core that comes out of reset ignores the request it finds high, so a
-  // request still waiting when cfg_want rises is dropped and sent again
-  always_ff @(posedge clk_reg) begin
-    if (!rst_n) begin
-      want_seen <= 1'b1;
-    end else begin
-      want_seen <= cfg_want_sync;
-    end
-  end
-
-  assign want_rise = cfg_want_sync & !want_seen;
+  assign refused = (send_state == SEND_WAIT) & cfg_stale_sync & !cfg_ack_sync;
 
   always_ff @(posedge clk_reg) begin
     if (!rst_n) begin
@@ -232,13 +230,13 @@ module csu_regs (
           cfg_req    <= 1'b1;
         end
         SEND_WAIT: begin
-          if (cfg_ack_sync | want_rise) begin
+          if (cfg_ack_sync | cfg_stale_sync) begin
             send_state <= SEND_DONE;
             cfg_req    <= 1'b0;
           end
         end
         default: begin
-          if (!cfg_ack_sync) begin
+          if (!cfg_ack_sync & !cfg_stale_sync) begin
             send_state <= SEND_IDLE;
           end
         end
@@ -255,7 +253,7 @@ module csu_regs (
       ctrl_flush      <= 1'b0;
       flush_rewritten <= 1'b0;
     end else begin
-      if (write_config | ((send_state == SEND_WAIT) & !cfg_ack_sync & want_rise)) begin
+      if (write_config | refused) begin
         dirty <= 1'b1;
       end else if (take) begin
         dirty <= 1'b0;

@@ -179,10 +179,15 @@ reason = "each reset is asserted and released through a two-stage synchroniser o
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.cfg_req", "u_regs.cnt_ack", "u_core_ctrl.cfg_ack", "u_core_ctrl.cnt_req",
-          "u_core_ctrl.cfg_want"]
+from   = ["u_regs.cfg_req", "u_regs.cnt_ack", "u_core_ctrl.cfg_ack", "u_core_ctrl.cnt_req"]
 to     = ["*sync_stage1"]
-reason = "request, acknowledge and configuration-wanted levels of the two four-phase handshakes"
+reason = "request and acknowledge levels of the two four-phase handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_ctrl.cfg_want", "u_core_ctrl.cfg_stale"]
+to     = ["*sync_stage1"]
+reason = "the core's configuration-wanted and stale-request levels, each from one register, which the register domain reads outside the handshakes"
 
 [[crossing]]
 scheme = "qualified"
