@@ -84,7 +84,8 @@ Mode   Setups culled
 A setup whose area is zero is always culled. The cull mode applies to setups
 only, so a clip record is sent in every mode. ``DROP_COUNT`` counts a
 triangle that the classifiers remove from every face, and ``CULL_COUNT``
-counts each setup culled by area, whatever the mode.
+counts each setup culled in step 5 of the setup (specification, section
+4.4), mode 3 included.
 
 2.2 Handshakes
 --------------
@@ -122,8 +123,8 @@ cases:
 With ``rec_ready`` high and records spread evenly over the faces, the block
 takes one triangle every cycle while the lanes have capacity for the faces
 that the triangles reach (``NUM_LANES`` face setups a cycle). A triangle
-that reaches k faces occupies the dispatcher for ceil(k / ``NUM_LANES``)
-cycles when every face holds a credit.
+that reaches k faces occupies the dispatcher for
+max(1, ceil(k / ``NUM_LANES``)) cycles when every face holds a credit.
 
 4. Record port
 ==============
@@ -132,9 +133,10 @@ cycles when every face holds a credit.
 ------------
 
 A record is taken at a rising edge of ``clk`` at which ``rec_valid`` and
-``rec_ready`` are both high. Once ``rec_valid`` is high, it and
-``rec_data`` hold until the record is taken. ``rec_valid`` falls without a
-transfer only when the core enters reset.
+``rec_ready`` are both high. ``rec_valid`` and ``rec_data`` are register
+outputs and do not depend on ``rec_ready`` in the same cycle. Once
+``rec_valid`` is high, it and ``rec_data`` hold until the record is taken.
+``rec_valid`` falls without a transfer only when the core enters reset.
 
 4.2 Order
 ---------
@@ -233,10 +235,10 @@ A register access is a one-cycle request on ``clk_reg``: ``reg_req`` high with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` valid in that cycle. Two cycles
 later ``reg_ack`` is high for one cycle, with ``reg_rdata`` holding the read
 data (0 for a write). A new request may follow in the cycle after
-``reg_ack``. A request made in the two cycles between a request and its
-acknowledge is ignored and gets no acknowledge. While the register domain is
-in reset, requests are ignored and ``reg_ack`` stays low. ``reg_rdata`` is 0
-in every cycle without a read acknowledge.
+``reg_ack``. A request made in the cycle after a request or in the cycle of
+its acknowledge is ignored and gets no acknowledge. While the register domain
+is in reset, requests are ignored and ``reg_ack`` stays low. ``reg_rdata`` is
+0 in every cycle without a read acknowledge.
 
 5.2 Configuration writes
 ------------------------
@@ -261,7 +263,8 @@ Addresses are word addresses. Reads of unlisted addresses return 0 and
 writes to them, or to read-only registers, are ignored. The unlisted
 addresses are 0x07 and 0x0D to 0xFF. Every write to a configuration
 register (0x01 to 0x04 and 0x06) sets ``STATUS.pending``, and a write to an
-unlisted address does not.
+unlisted address does not. Bits that a register does not list read 0 and
+ignore writes, and ``FACE_SIZE`` reads back the clamped value.
 
 =======  ===============  ====  ============  ==============================================
 Address  Name             Type  Reset         Function
@@ -284,9 +287,11 @@ Address  Name             Type  Reset         Function
 ``CTRL.flush`` requests a flush; the bit reads 1 until the core has applied
 that flush, and writing 0 has no effect on a pending flush. ``NEAR`` stores
 bits [30:0] of the written value with the sign bit cleared, and a written
-exponent of 0 is stored as 0x00800000, so n is always a positive normal
-number. ``FACE_SIZE`` takes bits [3:0] of a written value and clamps them
-to the range 4 to 12 (S = 16 to 4096). ``IDLE_TIME`` of 0 disables the idle close.
+exponent of 0 is stored as 0x00800000. A written exponent of 255 (an
+infinity or a NaN) is stored as written. Every vertex then lies behind the
+near plane, so every triangle is dropped and counted in ``DROP_COUNT``.
+``FACE_SIZE`` takes bits [3:0] of a written value and clamps them to the
+range 4 to 12 (S = 16 to 4096). ``IDLE_TIME`` of 0 disables the idle close.
 
 ``FACE_MASK`` bit f enables face f, numbered as in section 3.2 of the
 specification (0 +X, 1 -X, 2 +Y, 3 -Y, 4 +Z, 5 -Z). Bits [31:6] read 0 and
@@ -299,13 +304,22 @@ where it meets a reset.
 ``STATUS.pending`` is set by every configuration write and cleared when the
 core has applied a snapshot taken after the last write. Software that needs
 a new configuration to apply to the next triangle waits for ``pending`` to
-read 0 before it offers that triangle.
+read 0 before it offers that triangle. After a reset of the register domain
+alone, ``pending`` reads 0 while the defaults are still on their way to the
+core. Software that needs the defaults in force rewrites one configuration
+register with its default value and waits for ``pending`` to read 0.
 
-The counters are 32 bits and wrap. They count in the core and are copied to
-the register domain by a handshake that repeats every few ``clk_reg``
-cycles. A read returns the latest copy, which is at most 2 us old, never
-decreases between resets of either domain, and equals the core's count once
-the core has been idle for 1 us.
+The counters are 32 bits wide and wrap at 2^32. They count in the core and
+are copied to the register domain by a handshake that repeats every few
+``clk_reg`` cycles. A read returns the latest copy, which is at most 2 us
+old and equals the core's count once the core has been idle for 1 us.
+During a reset of the core and for 2 us after it ends, a counter read may
+return any value. The copies keep the totals from before the reset until
+the first handshake after it, and a copy taken during the reset can mix
+the bits of different values, because the core reloads its counter
+snapshot while it is in reset. From then on the other counter rules hold,
+and apart from the wrap a read never returns less than an earlier read made
+since that time.
 
 A read returns the copy as it stands after the ``clk_reg`` edge at which its
 request is taken. That copy comes from a core snapshot taken more than two
@@ -373,6 +387,12 @@ register, one cache or one port.
 
 7. Resets as seen at the ports
 ==============================
+
+Each domain enters reset at the second rising edge of its own clock after
+its reset pin falls, and leaves reset at the second rising edge after the
+pin rises. The first cycle after a reset ends, in section 6, is the cycle
+that follows this edge. A register request made in the first ``clk_reg``
+cycle after ``rst_reg_n`` rises is still made in reset and is ignored.
 
 While the core is in reset, ``tri_ready`` and ``rec_valid`` are low. While
 the register domain is in reset, ``reg_ack`` is low and requests are

@@ -233,8 +233,9 @@ before them:
   core's copy of every field at once.
 * The idle timer counts cycles in which the pipeline is empty and some open
   batch holds a record. When it reaches ``IDLE_TIME`` every open batch that
-  holds a record closes and the timer restarts. Any accepted triangle clears
-  it. Back-pressure on the record port alone never closes a batch.
+  holds a record closes and the timer restarts. Any accepted triangle and
+  every apply restart it. Back-pressure on the record port alone never
+  closes a batch.
 
 Records of triangles accepted before the change always use the configuration
 that was in force when they were accepted. This holds for ``IDLE_TIME`` too:
