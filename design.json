@@ -71,7 +71,7 @@
       "+test=mixed_guard,reconfig",
       "+test=flush_idle",
       "+test=regs,reg_reset",
-      "+test=resets",
+      "+test=resets,reset_flush",
       "+test=idle",
       "+test=halfrate",
       "+test=face_mask",
