@@ -280,7 +280,7 @@ Address  Name             Type  Reset         Function
 0x09     ``REC_COUNT``    RO    0             records sent
 0x0A     ``DROP_COUNT``   RO    0             triangles that reached no enabled face
 0x0B     ``CLIP_COUNT``   RO    0             clip records made
-0x0C     ``CULL_COUNT``   RO    0             setups culled by area
+0x0C     ``CULL_COUNT``   RO    0             setups culled in step 5
 =======  ===============  ====  ============  ==============================================
 
 ``CTRL.enable`` at 0 holds ``tri_ready`` low once applied. Writing 1 to
@@ -294,8 +294,7 @@ near plane, so every triangle is dropped and counted in ``DROP_COUNT``.
 range 4 to 12 (S = 16 to 4096). ``IDLE_TIME`` of 0 disables the idle close.
 
 ``FACE_MASK`` bit f enables face f, numbered as in section 3.2 of the
-specification (0 +X, 1 -X, 2 +Y, 3 -Y, 4 +Z, 5 -Z). Bits [31:6] read 0 and
-ignore writes. A face whose bit is 0 is treated as not reached, with the
+specification (0 +X, 1 -X, 2 +Y, 3 -Y, 4 +Z, 5 -Z). A face whose bit is 0 is treated as not reached, with the
 effect on records and counters given in section 3.3 of the specification.
 Section 3.8 there gives the outcome where a mask change meets open
 batches, a flush, an idle close or triangles in flight, and section 7.3
@@ -364,8 +363,9 @@ register, one cache or one port.
    * - Flush with no open batch holding a record
      - Nothing closes. ``CTRL.flush`` clears when the snapshot is applied.
    * - Register read of a counter that is counting
-     - The read returns the latest copy sent from the core, which never
-       decreases and whose age lies within the limits of section 5.3.
+     - The read returns the latest copy sent from the core, whose age lies
+       within the limits of section 5.3 and which follows the counter rules
+       given there around a reset of the core and at the wrap.
    * - Read and write of one face's cache in one cycle
      - The read is made and the arriving record waits in the landing
        register. A second arriving record while it waits makes the cache
@@ -404,8 +404,9 @@ section 7.3 of the specification.
 
 The triangle and record pins sit on the south edge in the order of the
 neighbouring channel of the geometry pipe, which routes both buses. The order
-is frozen with the RTL and is defined below, west to east. The pin script
-(``flow/pin_order.tcl``) holds the same lists.
+is frozen with the RTL and is defined below, west to east. Every triangle
+pin lies west of every record pin, with at least 2.16 um between the two
+groups. The pin script (``flow/pin_order.tcl``) holds the same lists.
 
 =============================  ==============================================
 Group                          Order, west to east

@@ -216,7 +216,10 @@ A face that receives a share s of all records, with s above one half, limits
 the record port to 1/(2s) of the cycles in a long run, because a single-port
 cache cannot be filled and read in one cycle. When records are spread evenly
 over the six faces the record port carries a record in at least 95% of
-cycles while triangles are offered faster than the port drains them.
+cycles while triangles are offered faster than the port drains them. Each
+queue holds 8 records with one lane and 12 with two or three, where a face
+that is being read also takes records from several lanes and refuses more
+reads to its landing register.
 
 3.8 Flush, idle close and configuration
 ---------------------------------------
@@ -414,6 +417,16 @@ request. The register domain sends a new snapshot when a write has been
 made since the last one was taken. Counters cross back to the register
 domain by a second handshake of the same kind. Every synchroniser has two
 stages.
+
+After a reset the core raises a configuration-wanted level until its first
+apply, and the register domain takes a snapshot when it sees that level. A
+request that is already high when the core leaves reset belongs to a
+handshake from before the reset. The core answers it with a stale level in
+place of the acknowledge, and the register domain then withdraws the
+request and sends the current register values. Each request gets exactly
+one of the two answers, so the register domain never withdraws a request
+that the core has taken, and the first apply after a reset of the core
+carries the current values, a pending flush included.
 
 The core takes a snapshot of its five counters when its synchronised
 counter acknowledge is low and the previous handshake has ended, and raises

@@ -113,7 +113,7 @@ module csu_classify
     assign v_gt_d[vertex] = !v_zero & (d_zero | (v_bits[30:0] > d_bits[30:0]));
     assign v_lt_d[vertex] = !d_zero & (v_zero | (v_bits[30:0] < d_bits[30:0]));
 
-    // Near plane, n is a positive normal number
+    // Near plane, n has no sign bit
     assign behind[vertex] = d_negative[vertex] | d_zero | (d_bits[30:0] < near_dist[30:0]);
 
     // Guard band limit: d with (15 - F) added to its exponent. A limit at

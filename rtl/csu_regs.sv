@@ -149,7 +149,7 @@ module csu_regs (
     .gated_clk   (config_clk)
   );
 
-  // The near distance is kept a positive normal number
+  // The near distance drops its sign, and a zero exponent becomes the smallest normal
   always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b1;
