@@ -86,6 +86,75 @@ if {$pins == 0} {
 }
 
 # ---------------------------------------------------------------------------
+# South-edge order
+# ---------------------------------------------------------------------------
+
+# West to east: tri_valid, tri_ready, tri_data from bit 0 up, then rec_valid,
+# rec_ready, rec_data from bit 0 up, with a gap between the two groups
+proc south_rank {name} {
+  if {![regexp {^(tri|rec)_(valid|ready|data\[(\d+)\])$} $name -> group field bit]} {
+    return {}
+  }
+  set group [expr {$group eq "tri" ? 0 : 1}]
+  switch -- $field {
+    valid   { set index 0 }
+    ready   { set index 1 }
+    default { set index [expr {$bit + 2}] }
+  }
+  return [list $group $index]
+}
+
+set south {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set rank [south_rank $name]
+  if {[regexp {^(tri|rec)_} $name] && $rank eq {}} {
+    fault "pin $name has no place in the south-edge order"
+    continue
+  }
+  if {$rank eq {} || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  lappend south [list [expr {([$box xMin] + [$box xMax]) / 2}] {*}$rank $name]
+}
+
+set by_place [lsort -integer -index 0 $south]
+set by_order [lsort -command {apply {{a b} {
+  expr {[lindex $a 1] != [lindex $b 1] ? [lindex $a 1] - [lindex $b 1] : [lindex $a 2] - [lindex $b 2]}
+}}} $south]
+set misplaced 0
+foreach placed $by_place wanted $by_order {
+  if {[lindex $placed 3] ne [lindex $wanted 3]} {
+    incr misplaced
+    if {$misplaced <= 5} {
+      fault "south pin [lindex $placed 3] at [microns [lindex $placed 0]] um stands where the order puts [lindex $wanted 3]"
+    }
+  }
+}
+if {$misplaced > 5} {
+  fault "[expr {$misplaced - 5}] more south pins out of order"
+}
+
+set triangle_east {}
+set record_west {}
+foreach pin $south {
+  lassign $pin x group
+  if {$group == 0} {
+    if {$triangle_east eq {} || $x > $triangle_east} { set triangle_east $x }
+  } elseif {$record_west eq {} || $x < $record_west} {
+    set record_west $x
+  }
+}
+if {$triangle_east eq {} || $record_west eq {}} {
+  fault "the south edge lacks the triangle or the record pins"
+} elseif {$record_west < $triangle_east} {
+  fault "record pins start [microns [expr {$triangle_east - $record_west}]] um west of the last triangle pin"
+} elseif {$record_west - $triangle_east < round([setting CHECK_PIN_GAP_UM] * $dbu)} {
+  fault "record pins start [microns [expr {$record_west - $triangle_east}]] um east of the last triangle pin, less than [setting CHECK_PIN_GAP_UM] um"
+}
+
+# ---------------------------------------------------------------------------
 # Macros: orientation and keep-outs
 # ---------------------------------------------------------------------------
 

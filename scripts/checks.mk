@@ -42,6 +42,7 @@ MACRO_MODELS    ?= rtl/macro_models/fakeram7_64x256.sv rtl/macro_models/fakeregf
 CHECK_START_PCT   ?= 63
 CHECK_START_TOL   ?= 3
 CHECK_CHANNEL_UM  ?= 14
+CHECK_PIN_GAP_UM  ?= $(PIN_GROUP_GAP)
 CHECK_HALO_UM     ?= $(MACRO_HALO)
 CHECK_CHAINS      ?= 16
 CHECK_MIN_LAYER   ?= $(MIN_ROUTING_LAYER)
@@ -66,7 +67,7 @@ check-floorplan:
 	@mkdir -p $(CHECK_OUT)
 	@status=0; \
 	$(check_env) CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_HALO_UM='$(CHECK_HALO_UM)' \
-	CHECK_CHANNEL_UM=$(CHECK_CHANNEL_UM) CHECK_CHAINS=$(CHECK_CHAINS) \
+	CHECK_CHANNEL_UM=$(CHECK_CHANNEL_UM) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_PIN_GAP_UM=$(CHECK_PIN_GAP_UM) \
 	CHECK_MIN_LAYER='$(CHECK_MIN_LAYER)' CHECK_MAX_LAYER='$(CHECK_MAX_LAYER)' \
 	$(call check_layout,scripts/check_floorplan.tcl,$(CHECK_OUT)/floorplan.log) || status=1; \
 	grep -E '^(chain|FAIL|PASS)' $(CHECK_OUT)/floorplan.log || { tail -5 $(CHECK_OUT)/floorplan.log; status=1; }; \

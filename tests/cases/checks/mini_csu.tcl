@@ -175,7 +175,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R
 # pins
 set step 0.108
 set x 2.0
-foreach port [concat tri_valid tri_ready rec_valid rec_ready] {
+foreach port [concat tri_valid tri_ready] {
   place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size {0.024 0.2}
   set x [expr {$x + $step}]
 }
@@ -183,10 +183,14 @@ for {set bit 0} {$bit < 320} {incr bit} {
   place_pin -pin_name "tri_data\[$bit\]" -layer M5 -location [list $x 0] -pin_size {0.024 0.2}
   set x [expr {$x + $step}]
 }
-set x 2.0
+set x 40.0
+foreach port [concat rec_valid rec_ready] {
+  place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size {0.024 0.2}
+  set x [expr {$x + $step}]
+}
 for {set bit 0} {$bit < 512} {incr bit} {
-  place_pin -pin_name "rec_data\[$bit\]" -layer M3 -location [list $x 0] -pin_size {0.024 0.2}
-  set x [expr {$x + $step * 1.5}]
+  place_pin -pin_name "rec_data\[$bit\]" -layer M5 -location [list $x 0] -pin_size {0.024 0.2}
+  set x [expr {$x + $step}]
 }
 set y 2.0
 foreach bterm [$block getBTerms] {
