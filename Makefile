@@ -51,7 +51,7 @@ SYNTH_SETTINGS    = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SLOW_LIBERTY) $(MACRO_L
 FLOORPLAN_SETTINGS = $(NUM_LANES) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
                     $(FACE_CHANNEL) $(BUFFER_CHANNEL) $(BUFFER_OFFSET_X) $(BUFFER_OFFSET_Y) \
                     $(MIN_ROW_WIDTH) $(TAP_CELL) $(TAP_DISTANCE) $(SOUTH_PIN_LAYER) $(WEST_PIN_LAYER) \
-                    $(GRID_M5_PITCH) $(GRID_M6_PITCH) $(GRID_M7_PITCH) "$$($(LAYOUT_TOOL) -version)"
+                    $(PIN_GROUP_GAP) $(GRID_M5_PITCH) $(GRID_M6_PITCH) $(GRID_M7_PITCH) "$$($(LAYOUT_TOOL) -version)"
 PLACE_SETTINGS    = $(SCAN_CHAINS) $(SCAN_BUFFER) $(PLACE_DENSITY) $(PLACE_SEED) '$(DONT_USE_CELLS)' '$(HOLD_CELLS)' \
                     $(PLACE_SETUP_MARGIN)
 CTS_SETTINGS      = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) '$(LAYOUT_CTS_ARGS)' '$(LAYOUT_HOLD_ARGS)' \
@@ -87,7 +87,7 @@ $(FLOW_DIR)/synth/done: $(FLOW_DIR)/synth/inputs.sha
 # Outline, macros, pins, taps, grid, scan swap; also the cell count by unit
 $(FLOW_DIR)/floorplan/inputs.sha: FORCE $(FLOW_DIR)/synth/done
 	$(call stamp,$@,$(FLOW_DIR)/synth/csu.v $(COMMON_SCRIPTS) flow/floorplan.tcl flow/macros.tcl \
-	    flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl flow/scan_swap.tcl flow/units.tcl \
+	    flow/pins.tcl flow/pin_rows.tcl flow/pin_order.tcl flow/pdn.tcl flow/scan_swap.tcl flow/units.tcl \
 	    $(wildcard flow/outline.tcl),$(FLOORPLAN_SETTINGS))
 
 $(FLOW_DIR)/floorplan/done: $(FLOW_DIR)/floorplan/inputs.sha
@@ -168,11 +168,11 @@ $(PATCH_TCL): $(FLOW_DIR)/patch/edits.sha
 	@cat $(FLOW_DIR)/patch/patch.log
 
 PATCH_SETTINGS = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(ECO_OPTIONS)' '$(LAYOUT_HOLD_ARGS)' \
-                 $(ECO_PORT_MARGIN)
+                 $(ECO_PORT_MARGIN) $(PIN_GROUP_GAP) $(BUFFER_CHANNEL) $(SOUTH_PIN_LAYER)
 
 $(FLOW_DIR)/patch/inputs.sha: FORCE $(PATCH_TCL)
 	$(call stamp,$@,$(FLOW_DIR)/start/csu.odb $(PATCH_TCL) $(COMMON_SCRIPTS) flow/eco_apply.tcl $(PATCH_SCRIPT) \
-	    $(PATCH_EDITS),$(PATCH_SETTINGS))
+	    flow/eco_pins.tcl flow/pin_rows.tcl flow/pin_order.tcl $(PATCH_EDITS),$(PATCH_SETTINGS))
 
 # The stage fails if the sign-off's [frozen] except list no longer names
 # exactly the cells that the patch removed and the registers it added.

@@ -70,6 +70,7 @@ export TAP_CELL           = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE       = 25
 export SOUTH_PIN_LAYER    = M5
 export WEST_PIN_LAYER     = M4
+export PIN_GROUP_GAP      = 2.16
 
 # ----------------------------------------------------------------------------
 # Power grid

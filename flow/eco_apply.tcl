@@ -1,15 +1,16 @@
 # ============================================================================
 # eco_apply.tcl  Apply a functional patch to the loaded database
 # ============================================================================
-# Takes patch_cells, patch_flops and patch_ends from the file that
-# flow/eco_patch.py writes. Fills patch_added, patch_removed and
-# patch_stitched with what it did.
+# Takes patch_cells, patch_flops, patch_ends and patch_retired from the file
+# that flow/eco_patch.py writes. Fills patch_added, patch_removed,
+# patch_stitched and patch_unstitched with what it did.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set patch_added   {}
 set patch_removed {}
 set patch_stitched {}
+set patch_unstitched {}
 
 # Names with brackets are stored escaped, as the netlist reader does.
 proc escaped {name} {
@@ -93,6 +94,31 @@ foreach end $patch_ends {
     connect_pin $inst $pin [patch_net $entry]
 }
 
+# A retired register hands its scan input to the register that shifted from
+# it, and its output joins the released nets, so that the sweep takes it
+# once the cells that read it are gone
+set retired {}
+foreach name $patch_retired {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "patch: retired register $name is missing"
+    }
+    set scan_in [[$inst findITerm SI] getNet]
+    set output  [[$inst findITerm QN] getNet]
+    if {$scan_in eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+        error "patch: retired register $name is not inside a scan chain"
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+            set next [$iterm getInst]
+            connect_pin $next SI $scan_in
+            lappend patch_unstitched [list $name [$next getName]]
+        }
+    }
+    dict set retired $name 1
+    lappend released_nets [$output getName]
+}
+
 # ----------------------------------------------------------------------------
 # Dead logic
 # ----------------------------------------------------------------------------
@@ -145,7 +171,7 @@ while {[llength $work]} {
         }
     }
     if {$read > 0} continue
-    if {[regexp {^(ICG|SDFH|DFF)} [$master getName]]} {
+    if {[regexp {^(ICG|SDFH|DFF)} [$master getName]] && ![dict exists $retired [$inst getName]]} {
         error "patch: [$inst getName] ([$master getName]) would be swept; registers and gates are kept"
     }
     set outputs {}
@@ -213,11 +239,11 @@ foreach inst $patch_added {
 # Clocks and scan
 # ----------------------------------------------------------------------------
 
-# Registers behind a clock gate: the gate's output through the tree's
-# buffers and inverters.
-proc gate_sinks {gate_inst gate_pin} {
+# Registers on a clock net through the tree's buffers and inverters, which
+# stops at clock gates
+proc clock_sinks {net} {
     set sinks {}
-    set nets [list [[$gate_inst findITerm $gate_pin] getNet]]
+    set nets [list $net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -247,23 +273,29 @@ proc distance {first second} {
 
 foreach entry $new_flops {
     lassign $entry inst gate gate_pin
-    set gate_inst [$block findInst $gate]
-    if {$gate_inst eq "NULL"} {
-        error "patch: clock gate $gate of [$inst getName] is not in the start"
+    if {$gate eq "port"} {
+        set clock_net [[$block findBTerm $gate_pin] getNet]
+    } else {
+        set gate_inst [$block findInst $gate]
+        if {$gate_inst eq "NULL"} {
+            error "patch: clock gate $gate of [$inst getName] is not in the start"
+        }
+        set clock_net [[$gate_inst findITerm $gate_pin] getNet]
     }
     set nearest ""
-    foreach sink [gate_sinks $gate_inst $gate_pin] {
+    foreach sink [clock_sinks $clock_net] {
         if {$sink eq $inst} continue
         if {$nearest eq "" || [distance $sink $inst] < [distance $nearest $inst]} {
             set nearest $sink
         }
     }
     if {$nearest eq ""} {
-        error "patch: clock gate $gate drives no scan register to join"
+        error "patch: clock $gate $gate_pin drives no scan register to join"
     }
 
     # The new register takes the clock net of its nearest neighbour on the
-    # same gate, and the scan chain place just ahead of it.
+    # same gate or the same ungated clock, and the scan chain place just
+    # ahead of it.
     connect_pin $inst CLK [[$nearest findITerm CLK] getNet]
     set scan_in [[$nearest findITerm SI] getNet]
     if {$scan_in eq "NULL"} {
@@ -276,4 +308,4 @@ foreach entry $new_flops {
 }
 
 puts "patch: [llength $patch_added] cells added, [llength $patch_removed] removed,\
-      [llength $patch_stitched] registers stitched"
+      [llength $patch_stitched] registers stitched, [llength $patch_unstitched] retired"

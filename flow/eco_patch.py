@@ -399,6 +399,12 @@ for key, net in sorted(new_points.items()):
 removed = sorted(key for key in start_points if key not in new_points and key[0] != "port"
                  and register_name(key[0]) not in new.by_register)
 
+# A scan register of the start that the new netlist lacks is retired: it
+# leaves its chain and is swept with its dead cone.
+retired = sorted({key[0] for key in removed
+                  if start.netlist.instances[start.by_register[register_name(key[0])]][0].startswith("SDFH")})
+removed = [key for key in removed if key[0] not in retired]
+
 new_registers = sorted({register for (register, pin), kind in changed if kind == "new" and register != "port"})
 for register in new_registers:
     if register in start.by_register:
@@ -536,6 +542,9 @@ with open(arguments.tcl, "w") as handle:
     for register, pin, entry, kind in end_edits:
         instance = start.by_register.get(register) or new.by_register[register]
         handle.write(f"    {{{tcl(instance)} {pin} {connection(entry)} {kind}}}\n")
+    handle.write("}\nset patch_retired {\n")
+    for register in retired:
+        handle.write(f"    {tcl(start.by_register[register_name(register)])}\n")
     handle.write("}\n")
 
 with open(arguments.report, "w") as handle:
@@ -547,6 +556,7 @@ with open(arguments.report, "w") as handle:
     handle.write(f"new registers  {len(new_registers)}\n")
     handle.write(f"patch cells    {len(patch_cells)}\n")
     handle.write(f"reused nets    {len(reused)}\n")
+    handle.write(f"retired        {len(retired)}\n")
     handle.write(f"start only     {len(removed)}\n\n")
     handle.write("end point\tpin\tkind\tdriven by\n")
     for register, pin, entry, kind in end_edits:
@@ -556,7 +566,10 @@ with open(arguments.report, "w") as handle:
     for name, (master, connections, origin) in sorted(patch_cells.items()):
         handle.write(f"{name}\t{master}\t{origin}\n")
         by_master[master] += 1
-    handle.write("\nregisters of the start that the new netlist lacks\n")
+    handle.write("\nretired scan registers of the start\n")
+    for register in retired:
+        handle.write(f"{register}\n")
+    handle.write("\nend points of the start that the new netlist lacks\n")
     for key in removed:
         handle.write(f"{key[0]}\t{key[1]}\n")
 if removed:
