@@ -37,6 +37,10 @@ source $::env(PATCH_TCL)
 source flow/eco_apply.tcl
 set added_names [lmap inst $patch_added {$inst getName}]
 
+# The record row moves east of the triangle row; its nets are routed again
+# with the patch
+source flow/eco_pins.tcl
+
 # Named edits of start cells, placed and routed with the patch and repaired
 # with it, each with its reason
 if {[info exists ::env(PATCH_EDITS)] && $::env(PATCH_EDITS) ne ""} {
@@ -90,6 +94,13 @@ foreach entry $patch_removed {
 }
 foreach entry $patch_stitched {
     puts $channel [format "stitched %-60s ahead of %s" {*}$entry]
+}
+foreach entry $patch_unstitched {
+    puts $channel [format "retired  %-60s chain goes on at %s" {*}$entry]
+}
+foreach port $record_ports {
+    set box [[$block findBTerm $port] getBBox]
+    puts $channel [format "pin      %-60s %8.3f" $port [expr {([$box xMin] + [$box xMax]) / 2000.0}]]
 }
 close $channel
 
