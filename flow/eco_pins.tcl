@@ -28,11 +28,42 @@ set buffer_end    [expr {double($buffer_right) / $unit + $::env(BUFFER_CHANNEL)}
 set cache_block_x [expr {double($cache_left) / $unit}]
 set core_ux       [expr {double([[$block getCoreArea] xMax]) / $unit}]
 
+# South-edge pins by place, west to east, each with its west neighbour
+proc south_edge {} {
+    set block [ord::get_db_block]
+    set floor [[$block getDieArea] yMin]
+    set row {}
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        if {[llength [$bterm getBPins]] == 0 || [$box yMin] > $floor} continue
+        lappend row [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
+    }
+    set edge {}
+    set west {}
+    foreach pin [lsort -integer -index 0 $row] {
+        lassign $pin x name
+        dict set edge $name [list $x $west]
+        set west $name
+    }
+    return $edge
+}
+
 set record_ports [expand_order $record_pin_order]
 set record_x [record_row_start $cache_block_x $buffer_end]
+set edge_before [south_edge]
 puts [format "pins: record row from %.3f um (cache block %.3f um, triangle row ends %.3f um)" \
     $record_x $cache_block_x $buffer_end]
 place_row $record_ports $::env(SOUTH_PIN_LAYER) south $record_x $core_ux 0.048
+
+# Pins whose place or west neighbour changed, for the record of the patch
+set edge_after [south_edge]
+set pins_changed {}
+dict for {name place} $edge_before {
+    if {[dict get $edge_after $name] ne $place} {
+        lappend pins_changed $name
+    }
+}
+puts "pins: [llength $pins_changed] south pins changed place or neighbour"
 
 set moved_nets {}
 foreach port $record_ports {

@@ -3,8 +3,9 @@
 # ============================================================================
 # Usage: frozen_except.py --cells patch_cells.txt --toml signoff/csu.toml
 #        [--write]
-# The list holds the start cells that the patch removed and the registers it
-# added to the clock tree. Without --write it fails if the list in the TOML
+# The list holds the start cells that the patch removed, the registers it
+# added to the clock tree, and the pins whose place or west neighbour on the
+# south edge it changed. Without --write it fails if the list in the TOML
 # file differs from the record; with --write it rewrites the list there.
 
 import argparse
@@ -21,6 +22,7 @@ END = "# end of except list\n"
 
 removed = []
 added_registers = []
+pins = []
 for line in open(arguments.cells):
     fields = line.split()
     if not fields:
@@ -30,10 +32,12 @@ for line in open(arguments.cells):
         removed.append(name)
     elif fields[0] == "added" and fields[2].startswith("SDFH"):
         added_registers.append(name)
+    elif fields[0] == "pin":
+        pins.append(name)
 if not removed and not added_registers:
     raise SystemExit(f"frozen_except: {arguments.cells} lists no removed cell and no added register")
 
-names = sorted(removed) + sorted(added_registers)
+names = sorted(removed) + sorted(added_registers) + sorted(pins)
 block = BEGIN + "except = [\n" + "".join(f'    "{name}",\n' for name in names) + "]\n" + END
 
 text = open(arguments.toml).read()
@@ -42,10 +46,11 @@ if match is None:
     raise SystemExit(f"frozen_except: {arguments.toml} has no except list between its markers")
 if arguments.write:
     open(arguments.toml, "w").write(text[:match.start()] + block + text[match.end():])
-    print(f"frozen_except: {len(removed)} removed cells and {len(added_registers)} added registers written")
+    print(f"frozen_except: {len(removed)} removed cells, {len(added_registers)} added registers "
+          f"and {len(pins)} pins written")
 elif match.group(0) != block:
     raise SystemExit(f"FAIL: the [frozen] except list of {arguments.toml} differs from {arguments.cells}; "
                      f"run flow/frozen_except.py --write")
 else:
-    print(f"PASS: the [frozen] except list names the {len(removed)} removed cells "
-          f"and {len(added_registers)} added registers of the patch")
+    print(f"PASS: the [frozen] except list names the {len(removed)} removed cells, "
+          f"{len(added_registers)} added registers and {len(pins)} changed pins of the patch")
