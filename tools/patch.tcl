@@ -98,7 +98,7 @@ foreach entry $patch_stitched {
 foreach entry $patch_unstitched {
     puts $channel [format "retired  %-60s chain goes on at %s" {*}$entry]
 }
-foreach port $record_ports {
+foreach port $pins_changed {
     set box [[$block findBTerm $port] getBBox]
     puts $channel [format "pin      %-60s %8.3f" $port [expr {([$box xMin] + [$box xMax]) / 2000.0}]]
 }
