@@ -395,3 +395,50 @@ findings are listed in the table below with their fixes.
        patch is given by the ECO record.
      - The frozen figures ``cells_added``, ``cells_removed`` and
        ``cells_resized`` in runs/12_face_mask.rst.
+
+6. Faults of release 1.3
+========================
+
+Three faults of release 1.3 are mended in release 1.4. Each has a test
+that fails on the release 1.3 RTL or layout and passes on the mend. They
+are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - A flush pending at a core reset is applied twice, the second time
+       behind triangles taken after the reset. The register domain read a
+       rise of the synchronised configuration-wanted level, seen ahead of
+       the acknowledge, as a request that the core had ignored, withdrew
+       it and sent it again.
+     - Serious
+     - The core answers a request that was up when it left reset with a
+       stale level in place of the acknowledge, and only that answer makes
+       the register domain withdraw it (specification 7.2). The crossing
+       entry lists the two core levels apart from the handshakes.
+     - Bench test ``reset_flush`` in the ``resets`` run: on release 1.3, 16
+       of 20, 77 of 80 and 29 of 121 cases miss; none on the mend.
+       Sign-off's crossings, equiv and rtl checks.
+   * - D2
+     - With three lanes the record port carries a record in 94.1% to 94.9%
+       of cycles on records spread evenly over the faces, below the 95% of
+       specification 3.7.
+     - Serious
+     - The emitter's queues hold 12 records with two or three lanes. One
+       lane keeps 8, so the ``NUM_LANES`` = 1 netlist keeps its emitter.
+     - ``make check-rate`` at ``NUM_LANES`` = 2 and 3.
+   * - D3
+     - The triangle and record pin rows overlap on the south edge, where
+       66 pins alternate between 105.3 and 116.9 um.
+     - Serious
+     - The record row starts 2.16 um or more east of the triangle row, in
+       the flow and by the patch on the release database.
+     - The floorplan check's south-edge order, with cases ``pin_order`` and
+       ``pin_gap``. On release 1.3 it fails with 66 pins out of order.
