@@ -431,9 +431,11 @@ are listed in the table below.
        of cycles on records spread evenly over the faces, below the 95% of
        specification 3.7.
      - Serious
-     - The emitter's queues hold 12 records with two or three lanes. One
-       lane keeps 8, so the ``NUM_LANES`` = 1 netlist keeps its emitter.
-     - ``make check-rate`` at ``NUM_LANES`` = 2 and 3.
+     - The emitter's queues hold 12 records with two lanes and 14 with
+       three. One lane keeps 8, so the ``NUM_LANES`` = 1 netlist keeps its
+       emitter.
+     - ``make check-rate`` at ``NUM_LANES`` = 2 and 3, with triangles drawn
+       at random and dealt from pools of edge, corner and mixed triangles.
    * - D3
      - The triangle and record pin rows overlap on the south edge, where
        66 pins alternate between 105.3 and 116.9 um.

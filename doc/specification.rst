@@ -217,9 +217,9 @@ the record port to 1/(2s) of the cycles in a long run, because a single-port
 cache cannot be filled and read in one cycle. When records are spread evenly
 over the six faces the record port carries a record in at least 95% of
 cycles while triangles are offered faster than the port drains them. Each
-queue holds 8 records with one lane and 12 with two or three, where a face
-that is being read also takes records from several lanes and refuses more
-reads to its landing register.
+queue holds 8 records with one lane, 12 with two and 14 with three, where a
+face that is being read also takes records from several lanes and refuses
+more reads to its landing register.
 
 3.8 Flush, idle close and configuration
 ---------------------------------------

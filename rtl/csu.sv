@@ -372,7 +372,7 @@ module csu #(
   // With more than one lane a face that is being read also takes records
   // from several lanes, refuses more reads, and needs deeper queues to keep
   // the port at 95%
-  localparam int QUEUE_DEPTH = (NUM_LANES == 1) ? 8 : 12;
+  localparam int QUEUE_DEPTH = (NUM_LANES == 1) ? 8 : (NUM_LANES == 2) ? 12 : 14;
 
   csu_emitter #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
