@@ -734,6 +734,90 @@ def make_masks():
 
 
 # ---------------------------------------------------------------------------
+# rate
+# ---------------------------------------------------------------------------
+
+
+def neighbour_face(face, point):
+    # Face across the boundary at a frame point (u, v) with |u| or |v| at 1
+    vertex = from_frame(face, (point[0], point[1], 1.0))
+    major = model.FACE_TABLE[face][2][0]
+    for axis in range(3):
+        if axis != major and abs(vertex[axis]) == 1.0:
+            return 2 * axis + (0 if vertex[axis] > 0 else 1)
+    raise ValueError('no boundary at %r on face %d' % (point, face))
+
+
+def cube_edges():
+    # The twelve edges, each with the faces beside it and the (face, local
+    # edge) pairs that name it
+    edges = {}
+    for face in range(NUM_FACES):
+        for local in range(4):
+            side = 1.0 if local & 1 else -1.0
+            point = (side, 0.0) if local < 2 else (0.0, side)
+            faces = frozenset((face, neighbour_face(face, point)))
+            edges.setdefault(faces, []).append(('edge', face, local))
+    assert len(edges) == 12 and all(len(views) == 2 for views in edges.values())
+    return sorted(edges.items(), key=lambda item: sorted(item[0]))
+
+
+def cube_corners():
+    corners = {}
+    for face in range(NUM_FACES):
+        for signs in ((-1.0, -1.0), (-1.0, 1.0), (1.0, -1.0), (1.0, 1.0)):
+            faces = frozenset((face, neighbour_face(face, (signs[0], 0.0)),
+                               neighbour_face(face, (0.0, signs[1]))))
+            corners.setdefault(faces, []).append(('corner', face, signs))
+    assert len(corners) == 8 and all(len(views) == 3 for views in corners.values())
+    return sorted(corners.items(), key=lambda item: sorted(item[0]))
+
+
+def face_interiors():
+    return [(frozenset((face,)), [('single', face, None)]) for face in range(NUM_FACES)]
+
+
+def rate_triangle(rng, case, place):
+    # Small triangle with setups on exactly the faces of one edge, corner or
+    # face interior, under cull mode 0
+    faces, views = place
+    while True:
+        kind, face, where = rng.choice(views)
+        size = pixel_size(rng, case.face_exp, 3.0, 24.0)
+        if kind == 'edge':
+            centre = edge_centre(rng, where, size * 0.5)
+        elif kind == 'corner':
+            across = size * 0.3
+            centre = (where[0] + rng.uniform(-across, across),
+                      where[1] + rng.uniform(-across, across))
+        else:
+            centre = inner_centre(rng, size)
+        word, outcome = case.trial(face_triangle(rng, face, centre, size, random_depth(rng)))
+        if setups_only(outcome) and set(setup_faces(outcome)) == faces:
+            return word, outcome
+
+
+# The testbench draws each offered triangle at random from one of these
+# pools. Every place of a pool holds the same number of triangles, so every
+# face holds the same number of records and a uniform draw spreads them
+# evenly.
+def make_rate_case(name, seed, prim_base, places):
+    rng = random.Random(seed)
+    case = Case(name, prim_base=prim_base)
+    rng.shuffle(places)
+    for place in places:
+        case.accept(*rate_triangle(rng, case, place))
+    assert len(set(case.record_counts)) == 1, case.record_counts
+    return case
+
+
+def make_rate():
+    return [make_rate_case('rate/edge', 1012, 0x0C00000, cube_edges() * 20),
+            make_rate_case('rate/corner', 1013, 0x0D00000, cube_corners() * 30),
+            make_rate_case('rate/split', 1014, 0x0E00000, cube_edges() * 10 + face_interiors() * 20)]
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -749,6 +833,7 @@ BUILDERS = {
     'extremes':    make_extremes,
     'depth_ties':  make_depth_ties,
     'masks':       make_masks,
+    'rate':        make_rate,
 }
 
 

@@ -4,6 +4,7 @@
 
 include scripts/checks.mk
 include scripts/cases.mk
+include scripts/rate.mk
 include tools/equiv.mk
 include scripts/signoff.mk
 include scripts/random_start.mk
@@ -27,6 +28,7 @@ ci:
 	  early='$(MAKE) ci-early' \
 	  floorplan='$(MAKE) check-floorplan' \
 	  cases='$(MAKE) check-cases' \
+	  rate='$(MAKE) check-rate' \
 	  random_start='$(MAKE) check-random-start; status=$$?; $(MAKE) check-random-start-case && exit $$status'
 
 # ----------------------------------------------------------------------------
