@@ -14,9 +14,10 @@ RATE_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 
 .PHONY: check-rate
 
-# The sign-off bench runs build the block at its default of one lane, so the
-# lane count is set here on the testbench top for a build of its own.
-# RATE_SOURCE stands in for rtl/ and holds the macro models too.
+# The sign-off bench runs build the block at its default of one lane and may
+# not override the design's parameters, so each build here takes a copy of
+# the top file with the default lane count changed. RATE_SOURCE stands in
+# for rtl/ and holds the macro models too.
 define rate_body
 set -uo pipefail
 source_dir=$(RATE_SOURCE)
@@ -44,12 +45,25 @@ for lanes in $(RATE_LANES); do
   rm -rf $$out
   mkdir -p $$out
 
+  # Top file with the lane count as its default
+  sed "s/^\(  parameter int NUM_LANES = \)1\$$/\1$$lanes/" $$source_dir/csu.sv > $$out/csu.sv
+  if [ "$$(grep -c "^  parameter int NUM_LANES = $$lanes\$$" $$out/csu.sv)" != 1 ]; then
+    echo "FAIL  NUM_LANES $$lanes: $$source_dir/csu.sv has no default NUM_LANES = 1 to change"
+    failed=$$((failed + 1))
+    continue
+  fi
+  build_files=()
+  for file in "$${design_files[@]}"; do
+    [ "$$file" = $$source_dir/csu.sv ] && file=$$out/csu.sv
+    build_files+=("$$file")
+  done
+
   # Build
   start=$$(date +%s)
   verilator --binary --timing -j $(RATE_JOBS) --threads 1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-    --top-module $$bench_top -GNUM_LANES=$$lanes -Mdir $$out/obj -o Vbench \
-    "$${design_files[@]}" $$source_dir/macro_models/*.sv $(RATE_CELLS) "$${bench_files[@]}" \
+    --top-module $$bench_top -Mdir $$out/obj -o Vbench \
+    "$${build_files[@]}" $$source_dir/macro_models/*.sv $(RATE_CELLS) "$${bench_files[@]}" \
     > $$out/build.log 2>&1
   if [ ! -x $$out/obj/Vbench ]; then
     tail -20 $$out/build.log
@@ -67,7 +81,8 @@ for lanes in $(RATE_LANES); do
     [ $$draw = deal ] && draw_arg=+deal
     status=0
     begun=$$(date +%s)
-    timeout $(RATE_TIMEOUT) $$out/obj/Vbench +test=$$run_list +seed=$$seed $$draw_arg +period_ns=$$period > $$log 2>&1 || status=$$?
+    timeout $(RATE_TIMEOUT) $$out/obj/Vbench +test=$$run_list +seed=$$seed $$draw_arg +lanes=$$lanes \
+      +period_ns=$$period > $$log 2>&1 || status=$$?
     echo "NUM_LANES $$lanes $$draw seed $$seed: run $$(( $$(date +%s) - begun )) s, exit status $$status"
     failed_before=$$failed
 

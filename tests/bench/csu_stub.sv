@@ -8,10 +8,7 @@
 // 3 acknowledges one cycle late, 4 loses a flush, 5 idle close under
 // back-pressure, 6 takes a triangle in reset, 7 NEAR keeps its sign.
 
-// NUM_LANES is accepted for the testbench's instance and has no effect.
-module csu #(
-  parameter int NUM_LANES = 1
-) (
+module csu (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         tri_valid,
