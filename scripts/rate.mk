@@ -1,10 +1,10 @@
 # ============================================================================
-# rate.mk  Record rate of the bench at two and three lanes
+# rate.mk  Record rate of the bench at each lane count
 # ============================================================================
 
 RATE_DIR     ?= build/rate
 RATE_SOURCE  ?= rtl
-RATE_LANES   ?= 3 2
+RATE_LANES   ?= 3 2 1
 RATE_TESTS   ?= edge_rate corner_rate split_rate
 RATE_SEEDS   ?= 1 2 3
 RATE_DRAWS   ?= random deal
