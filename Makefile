@@ -234,10 +234,11 @@ $(IR_RUN)/report.json: $(FLOW_DIR)/final/done signoff/csu.toml signoff/csu.limit
 handoff-figures: views handoff-power $(IR_RUN)/report.json
 	@mkdir -p $(FIGURES_DIR)
 	@$(MAKE) --no-print-directory check-views > $(FIGURES_DIR)/views.log 2>&1 || { tail -5 $(FIGURES_DIR)/views.log; exit 1; }
+	@$(MAKE) --no-print-directory check-floorplan > $(FIGURES_DIR)/floorplan.log 2>&1 || { tail -5 $(FIGURES_DIR)/floorplan.log; exit 1; }
 	@$(PYTHON_EXE) scripts/handoff_figures.py --lef $(HANDOFF_DIR)/csu.lef --layout $(FLOW_DIR)/final/csu.odb \
 	  --ports $(foreach corner,$(VIEW_CORNERS),$(corner)=$(FLOW_DIR)/views/ports_$(corner).txt) \
 	  --views-log $(FIGURES_DIR)/views.log --power $(HANDOFF_DIR)/csu_power.txt --ir $(IR_RUN)/report.json \
-	  --scan-log $(FLOW_DIR)/start/place.log --output $(HANDOFF_DIR)/figures.txt
+	  --scan-log $(FIGURES_DIR)/floorplan.log --output $(HANDOFF_DIR)/figures.txt
 
 # Pictures of the routed layout and of the patch's area
 $(FLOW_DIR)/pictures/inputs.sha: FORCE $(FLOW_DIR)/final/done

@@ -434,8 +434,10 @@ are listed in the table below.
      - The emitter's queues hold 12 records with two lanes and 14 with
        three. One lane keeps 8, so the ``NUM_LANES`` = 1 netlist keeps its
        emitter.
-     - ``make check-rate`` at ``NUM_LANES`` = 2 and 3, with triangles drawn
-       at random and dealt from pools of edge, corner and mixed triangles.
+     - ``make check-rate`` at ``NUM_LANES`` = 3, 2 and 1, with triangles
+       drawn at random and dealt from pools of edge, corner and mixed
+       triangles. On release 1.3, 34 of the 36 cases at two and three lanes
+       fail.
    * - D3
      - The triangle and record pin rows overlap on the south edge, where
        66 pins alternate between 105.3 and 116.9 um.

@@ -17,7 +17,7 @@ parser.add_argument("--ports", nargs=3, required=True, metavar="CORNER=FILE")
 parser.add_argument("--views-log", required=True, help="output of make check-views")
 parser.add_argument("--power", required=True, help="hand-off power report")
 parser.add_argument("--ir", required=True, help="report.json of the sign-off IR run")
-parser.add_argument("--scan-log", required=True, help="log of the placement stage")
+parser.add_argument("--scan-log", required=True, help="output of the floorplan check, which traces the chains on the layout")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
@@ -181,7 +181,7 @@ for item in items:
 # Scan chains
 # ----------------------------------------------------------------------------
 
-chains = re.findall(r"^scan: chain\s+(\d+) holds\s+(\d+) flops", read(arguments.scan_log), re.M)
+chains = re.findall(r"^chain\s+(\d+)\s+(\d+) flops", read(arguments.scan_log), re.M)
 if not chains:
     fail(f"{arguments.scan_log}: no scan chain")
 lengths = {int(chain): int(count) for chain, count in chains}
