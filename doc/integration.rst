@@ -54,7 +54,9 @@ The order of the south-edge buses is that of the neighbouring channel of the
 geometry pipe, which routes both of them. It is given west to east in
 section 8 of the interface guide, together with the south-to-north order of
 the west-edge pins. The pin script ``flow/pin_order.tcl`` holds the same
-lists.
+lists. Measured between pin centres on the routed layout of release 1.4,
+the triangle pins span 24.49 to 116.94 um from the west edge at a pitch of
+about 0.29 um, and the record pins 127.45 to 349.02 um at about 0.43 um.
 
 3. Power
 ========
