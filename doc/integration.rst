@@ -17,11 +17,11 @@ clocks at 10 ns. The ports and their behaviour are given in the interface
 guide (``doc/interface.rst``), and the function in the specification
 (``doc/specification.rst``).
 
-The figures of this datasheet are those of release 1.3, the layout of
-commit ``148e943``, on which the whole sign-off run 15 passed. Figures
+The figures of this datasheet are those of release 1.4, the layout of
+commit ``cbcbb45``, on which the whole sign-off run 16 passed. Figures
 marked (H) were written by ``make handoff-figures`` into
-``build/handoff/figures.txt``, from the build of run 15 itself (the routed
-database's sha256 begins ``9511b46a00aeb524``). Other figures name their
+``build/handoff/figures.txt``, from the build of run 16 itself (the routed
+database's sha256 begins ``a8752673dd82dd7e``). Other figures name their
 run. Every (H) figure must be taken again
 from a new ``figures.txt`` after any change of the layout.
 
@@ -84,10 +84,10 @@ top-level grid must connect to each of them from M8.
 -----------
 
 The static drop of the block at the workload's power, with every strap of
-M7 fed, is 2.02% (14.1 mV) on VDD and on VSS (run 15, with 1.2 mW added
+M7 fed, is 2.02% (14.1 mV) on VDD and on VSS (run 16, with 1.2 mW added
 for each SRAM). The chip's budget is 3% of the supply on each rail, so the block
 takes 2.02 points of it and leaves 0.98 points, or 6.9 mV at 0.7 V, for the
-drop from the bumps to the M7 straps. The sign-off IR check of run 15 gave
+drop from the bumps to the M7 straps. The sign-off IR check of run 16 gave
 2.01% on VDD and 2.02% (14.1 mV) on VSS (H), with the worst point at the triangle-buffer SRAM
 ``u_tri_buffer.g_bank[1]`` near the south-west corner.
 
@@ -126,12 +126,12 @@ delays, and that the hand-off SDCs carry as numbers (section 10).
 ===========  ======  ===============  ================  ======  =================
 Clock        Corner  Mean arrival ps  Reference ps      Driver  Sign-off ref. ps
 ===========  ======  ===============  ================  ======  =================
-``clk``      SS      415.49           385.63 to 445.36  5.28    390.13 to 451.41
-``clk``      TT      312.16           292.24 to 332.08  3.41    295.23 to 335.91
-``clk``      FF      252.51           235.08 to 269.94  2.62    237.42 to 272.85
-``clk_reg``  SS      168.73           157.35 to 180.22  6.86    163.47 to 187.82
-``clk_reg``  TT      125.23           117.27 to 133.64  4.32    121.18 to 138.37
-``clk_reg``  FF      100.41           92.53 to 108.23   3.23    95.48 to 111.76
+``clk``      SS      415.52           385.95 to 445.09  5.27    390.45 to 451.14
+``clk``      TT      312.18           290.16 to 334.20  3.41    293.15 to 338.03
+``clk``      FF      252.53           236.09 to 268.96  2.62    238.43 to 271.87
+``clk_reg``  SS      168.98           157.47 to 180.50  6.87    163.59 to 188.12
+``clk_reg``  TT      125.40           117.05 to 133.78  4.32    120.95 to 138.52
+``clk_reg``  FF      100.52           92.67 to 108.40   3.24    95.62 to 111.93
 ===========  ======  ===============  ================  ======  =================
 
 The Liberty views also carry the spread of each tree, as the
@@ -162,14 +162,14 @@ on those. The margins bound s for each port group.
 ==========  ======  ===========  ==========  ============  ===========
 Ports       Corner  Input setup  Input hold  Output setup  Output hold
 ==========  ======  ===========  ==========  ============  ===========
-``tri_*``   SS      +67.4        +60.6       +41.4         +198.9
-``tri_*``   FF      +230.2       +22.4       +222.5        +88.1
-``rec_*``   SS      +63.4        +97.9       +31.9         +82.5
-``rec_*``   FF      +179.0       +61.2       +200.4        +31.8
-``reg_*``   SS      +4838.2      +36.1       +4556.0       +104.7
-``reg_*``   FF      +4910.6      +13.5       +4780.5       +45.4
-``scan_*``  SS      +75.0        +39.1       +29.3         +87.6
-``scan_*``  FF      +203.5       +13.2       +180.4        +30.9
+``tri_*``   SS      +65.4        +61.9       +41.4         +199.0
+``tri_*``   FF      +229.5       +22.7       +222.5        +88.2
+``rec_*``   SS      +57.6        +102.5      +23.4         +83.3
+``rec_*``   FF      +175.5       +63.7       +195.8        +32.2
+``reg_*``   SS      +4837.9      +36.3       +4556.5       +104.4
+``reg_*``   FF      +4910.4      +13.7       +4780.6       +45.3
+``scan_*``  SS      +75.0        +39.3       +29.2         +87.7
+``scan_*``  FF      +203.5       +13.2       +180.3        +31.0
 ==========  ======  ===========  ==========  ============  ===========
 
 The budgets are 270 ps on ``tri_*``, 300 ps on ``rec_*``, 5 ns on
@@ -183,7 +183,7 @@ These margins count from the mean arrival, as the budgets do. Sign-off
 counts the port delays from the reference register of section 5.1, with its
 late arrival for setup and its early one for hold (last column, where the
 driver's delay reaches the reference and the other registers alike), so its
-port slacks are smaller by up to 29 ps at SS and 19 ps at FF.
+port slacks are smaller by up to 30 ps at SS and 17 ps at FF.
 
 Up to commit ``cbdecde`` the table of section 5.1 and these margins counted
 the arrivals with the driver on the clock pin, so L stood too late by the
@@ -227,10 +227,10 @@ SRAM gate lead over the registers' mean early arrival       FF      60 ps
 Plane caches of faces 1 and 2: hold at the macro inputs     FF      0 ps
 ==========================================================  ======  ==========
 
-On the layout of release 1.2 (run 14) the SRAM gates lead the registers
+On the layout of release 1.4 (run 16) the SRAM gates lead the registers
 by 65.4 to 95.8 ps at FF and the port registers keep their bar, but the
-register skew bar fails: 207 of 32,234 register paths have the launch
-clock more than 20 ps after the capture clock at SS, worst +25.8 ps, in
+register skew bar fails: 207 of 32,241 register paths have the launch
+clock more than 20 ps after the capture clock at SS, worst +25.6 ps, in
 the lane's stage gates and at the landing registers. Sign-off's setup and
 hold checks pass on those paths, and the item stands open.
 
@@ -256,27 +256,28 @@ reset is held. The rules are listed below.
 =======
 
 Every flop is a scan flop on one of 16 chains, stitched by location after
-placement. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
+placement (H). Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``clk_reg``.
 
 =========  ===========  ===================
 Chains     Clock        Flops in each chain
 =========  ===========  ===================
-0 to 3     ``clk``      2,470
-4          ``clk``      2,473
-5          ``clk``      2,479
+0          ``clk``      2,471
+1 to 3     ``clk``      2,470
+4          ``clk``      2,474
+5          ``clk``      2,478
 6 to 13    ``clk``      2,470
 14         ``clk``      2,465
-15         ``clk_reg``  370
+15         ``clk_reg``  371
 =========  ===========  ===================
 
-The chains hold 37,427 flops. In ``shift`` mode ``scan_en`` and
+The chains hold 37,429 flops. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are high, every clock gate passes the clock, and both clocks
-run at 10 ns, so a full load of the longest chain takes 2,479 cycles, or
-24.79 us. Every port of ``shift`` mode has a budget of 5 ns, half of the
+run at 10 ns, so a full load of the longest chain takes 2,478 cycles, or
+24.78 us. Every port of ``shift`` mode has a budget of 5 ns, half of the
 period, counted from the mean arrival of its clock. ``scan_en`` and
-``test_mode`` are 0 in ``func`` mode. Run 15 shifted a pattern through all
-16 chains of the routed netlist in 4,990 cycles without a wrong bit.
+``test_mode`` are 0 in ``func`` mode. Run 16 shifted a pattern through all
+16 chains of the routed netlist in 4,988 cycles without a wrong bit.
 
 8. Power
 ========
@@ -289,15 +290,15 @@ triangle every other cycle, each reaching one face). The specification
 counts 1.2 mW for each SRAM that is active in a load, while the sign-off
 figure adds it for all 17 in every load. The table below gives both totals
 (H). Glitch power is left out, because the activity comes from a simulation
-without cell delays. The sign-off power checks of run 15 gave the same
+without cell delays. The sign-off power checks of run 16 gave the same
 figures on the same layout.
 
 ==========  =================  ============  ========  ========  ===========  ==========
 Load        Window ns          Active SRAMs  Cells mW  SRAMs mW  Sign-off mW  Counted mW
 ==========  =================  ============  ========  ========  ===========  ==========
-Full        411.7 to 1,947.9   17 of 17      131.41    69.51     200.93       200.93
-Idle        793.1 to 2,832.9   0 of 17       6.72      22.59     29.31        8.91
-Half rate   213.9 to 756.5     7 of 17       72.47     50.29     122.76       110.76
+Full        411.7 to 1,947.9   17 of 17      131.57    69.51     201.09       201.09
+Idle        793.1 to 2,832.9   0 of 17       6.73      22.59     29.32        8.92
+Half rate   213.9 to 756.5     7 of 17       72.54     50.29     122.84       110.84
 ==========  =================  ============  ========  ========  ===========  ==========
 
 The idle cells take 5.1% of the full load's cell power (at most 15%), and

@@ -32,3 +32,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2
 15b,-,patch,0.1,0.0,5.1,-,0,142054,24547.9
 15c,-,patch,0.1,0.0,5.1,-,0,142053,24547.7
 15,148e943,signoff,0.83,0.0,0.79,0,0,142053,24547.7
+16a,79e53c0,patch,0.1,0.0,5.1,-,0,142064,24549.4
+16,cbcbb45,signoff,0.83,0.0,0.91,0,0,142064,24549.4

@@ -13,16 +13,16 @@ csu,bench_record_rate_pct,97.35
 csu,bench_single_accepted_of_150,150
 csu,bench_workload_from_ns,411.74
 csu,bench_workload_to_ns,1947.86
-csu,cell_area_um2,24547.7
+csu,cell_area_um2,24549.4
 csu,core_area_um2,62743
 csu,die_area_um2,63895.4
-csu,excepted_endpoints,904
+csu,excepted_endpoints,908
 csu,exceptions,14
-csu,hold_slack_ns,0.000788
+csu,hold_slack_ns,0.000907
 csu,max_delays_ns,0.68
 csu,period_ns,0.68
-csu,power_mw,200.926
+csu,power_mw,201.085
 csu,setup_slack_ns,0.000827
-csu,synth_cells,121056
-csu,timed_endpoints,156012
-csu,wire_length_um,1.53173e+06
+csu,synth_cells,121005
+csu,timed_endpoints,156020
+csu,wire_length_um,1.53666e+06
