@@ -56,8 +56,8 @@ for the sign-off runs). Die area is that of release 1.2: 356.40 x 179.28 um
 | Mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 (as in 1.3) | run 16 |
 | Scan | 16 chains, every flop | 16 chains shift through in 4,988 cycles | `make check-scan-shift`, run 16 |
 | Reset, four-state | no unknown control output | none | `make check-reset-x`, run 16 |
-| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start`, on `2cf225d` |
-| Equivalence, own proof | patched netlist equals RTL | proved | `make check-equiv`, on `2cf225d` |
+| Reset from random state | every bench run, named seeds | 12 runs under 8 seeds pass | `make check-random-start` on `476e3b1` (RTL and bench of `cbcbb45`) |
+| Equivalence, own proof | patched netlist equals RTL | proved | `make check-equiv` on `476e3b1` (layout of run 16) |
 | Power at TT, workload | no higher than 1.2's 200.92 mW plus the patch | 201.09 mW (1.3: 200.93) | run 16 |
 | Power at TT, half rate | no higher than 1.2's 122.75 mW plus the patch | 122.84 mW (1.3: 122.76) | run 16 |
 | Power at TT, idle | no higher than 1.2's 29.31 mW plus the patch | 29.32 mW (1.3: 29.31) | run 16 |
