@@ -326,9 +326,8 @@ history: a shallow clone stops at that step with a message (`git fetch
 The stages `floorplan` to `eco` still build a layout of the present RTL
 from scratch, which is not the release.
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a clean clone of commit `079b86e`, with an empty home folder, it took
-about 55 minutes and closed with 8 passed, 0 failed; its patch database
-was byte for byte the one of run 15. The commits after `148e943` move the
-empty `PATCH_EDITS` hook ahead of the repair (layout unchanged, as that CI
-run showed), have the run table read the patch stage, and add records and
-documents.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
+clean clone of commit `476e3b1`, with an empty home folder, it took about
+60 minutes and closed with 9 passed, 0 failed. The commits after `cbcbb45`
+add one lane count to `make check-rate`, have the hand-off figures read the
+scan chains from the patched layout, and add records and documents.
