@@ -421,12 +421,17 @@ stages.
 After a reset the core raises a configuration-wanted level until its first
 apply, and the register domain takes a snapshot when it sees that level. A
 request that is already high when the core leaves reset belongs to a
-handshake from before the reset. The core answers it with a stale level in
-place of the acknowledge, and the register domain then withdraws the
-request and sends the current register values. Each request gets exactly
-one of the two answers, so the register domain never withdraws a request
-that the core has taken, and the first apply after a reset of the core
-carries the current values, a pending flush included.
+handshake from before the reset, and the core answers it with a stale level
+in place of the acknowledge. The register domain ends a handshake on either
+answer: it counts the request as applied when it sees the acknowledge, and
+when it sees only the stale level it withdraws the request and sends the
+current register values again. A request gets both answers only when a
+reset of the core clears its acknowledge before the register domain has
+seen it. The register domain then sees only the stale level and sends the
+snapshot again, and the core applies it, a flush included, a second time
+after the reset, before it takes a triangle. In every case the first apply
+after a reset of the core carries the current values, a pending flush
+included.
 
 The core takes a snapshot of its five counters when its synchronised
 counter acknowledge is low and the previous handshake has ended, and raises

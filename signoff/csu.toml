@@ -743,7 +743,7 @@ reason = "request and acknowledge levels of the two four-phase handshakes"
 scheme = "synchroniser"
 from   = ["u_core_ctrl.cfg_want", "u_core_ctrl.cfg_stale"]
 to     = ["*sync_stage1"]
-reason = "the core's configuration-wanted and stale-request levels, each from one register, which the register domain reads outside the handshakes"
+reason = "the core's configuration-wanted and stale-request levels, each from one register. The register domain reads cfg_want only while it is idle, outside the handshakes. It reads cfg_stale in SEND_WAIT as an answer to its request, where it reconverges with cfg_ack, and either order of the two answers is safe: the core raises cfg_stale only after a reset that has cleared cfg_ack, and the register domain ends the handshake on either answer, counting the request as applied when it sees the acknowledge and sending it again when it sees only the stale answer"
 
 [[crossing]]
 scheme = "qualified"
