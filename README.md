@@ -331,3 +331,7 @@ clean clone of commit `476e3b1`, with an empty home folder, it took about
 60 minutes and closed with 9 passed, 0 failed. The commits after `cbcbb45`
 add one lane count to `make check-rate`, have the hand-off figures read the
 scan chains from the patched layout, and add records and documents.
+Specification 7.2 and the crossing reason of `cfg_want` and `cfg_stale` in `signoff/csu.toml`
+say when one configuration request gets both answers (a core reset that
+clears the acknowledge before it has crossed); the reason is text only, and
+sign-off's crossings check alone passed 6 of 6 with it.
