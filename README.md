@@ -327,8 +327,8 @@ The stages `floorplan` to `eco` still build a layout of the present RTL
 from scratch, which is not the release.
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. On a
-clean clone of commit `476e3b1`, with an empty home folder, it took about
-60 minutes and closed with 9 passed, 0 failed. The commits after `cbcbb45`
+clean clone of commit `f98aace`, with an empty home folder, it took about
+47 minutes and closed with 9 passed, 0 failed. The commits after `cbcbb45`
 add one lane count to `make check-rate`, have the hand-off figures read the
 scan chains from the patched layout, and add records and documents.
 Specification 7.2 and the crossing reason of `cfg_want` and `cfg_stale` in `signoff/csu.toml`
